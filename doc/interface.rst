@@ -385,8 +385,11 @@ mb_y, the window holds strips q-1 to q+2, starting at luma line
 8 mb_y - A, where A is the configuration set's ``window_above`` (even, default
 28), and at chroma line 4 mb_y - A/2.
 
-A prediction block is inside the window when every source pixel of its 4x4
-filter support lies in these strips and lines. Otherwise it is a far block.
+A prediction block is one plane of one half of one direction (a luma, Cb or
+Cr block, the whole block for frame motion, one field half for field motion).
+Each is tested on its own: it is inside the window when every source pixel of
+its 4x4 filter support lies in these strips and lines. Otherwise it is a far
+block.
 
 A window is moved only when a macroblock that uses that reference needs it. A
 move to the next strip group replaces one strip. Any other move, a new row, the
@@ -479,9 +482,11 @@ The latency from the acceptance of a macroblock's last header beat to the
 first luma row at ``recon_data`` (with ``recon_ready`` high) is at most 24
 cycles, and 32 for a bidirectional macroblock, when its blocks are inside
 windows that have landed, when no earlier macroblock is in the block, and when
-its coefficients are offered no later than its header. A far block adds the
-fabric's latency for each of its rows. A strip that has not landed adds the
-time until it lands.
+its coefficients are offered no later than its header, back to back, with the
+tokens of Y0 and Y1 in at most four beats. Each further token beat ahead of
+the end of Y1 adds a cycle. The far-row requests of a macroblock are issued
+back to back, so a far block adds the fabric's latency once and a cycle for
+each of its rows. A strip that has not landed adds the time until it lands.
 
 Register ring
 -------------
@@ -657,7 +662,8 @@ port may transfer.
 The PLL reset pin is asserted by ``ring_rst_n`` low, by ``PLL_CONTROL`` and by
 ``scan_mode``. ``scan_mode`` selects ``scan_clk`` for the core and ring
 clocks. It may change only while ``rst_n`` and ``ring_rst_n`` are both low and
-``scan_clk`` is low, because the clock selects are plain multiplexers. In
+``scan_clk`` and ``ring_clk`` are low, because the clock selects are plain
+multiplexers. The PLL is then in reset and its output is stopped. In
 ``scan_mode`` the PLL's configuration pins hold their reset value.
 
 Ordering and shared resources

@@ -1,6 +1,68 @@
 Hamadan-VDEC plan
 =================
 
+Hamadan-VDEC is one flat block, ``vdec``, in ASAP7. It reconstructs MPEG-2
+pictures at half resolution in each direction for up to 48 HD feeds, from the
+coefficient and header streams of the parser cluster and the reference pixels
+that the memory fabric returns. It runs at 1.125 GHz (0.8889 ns) on the clock
+of its own PLL, ``pll_dec``, keeps a window of each of two reference pictures
+in 24 two-port SRAMs of the kit (``fakeregfile_128x64``), and is planned at
+about 50,000 standard cells. The ports, formats and registers are specified
+in the interface specification. Every count in this plan is planned until a
+run in runs/ measures it.
+
+Units and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - planned cells
+   * - intake and inverse quantization
+     - ``vdec_intake``
+     - 4,000
+   * - inverse DCT
+     - ``vdec_idct4``
+     - 6,000
+   * - header intake, pairing and vector scaling
+     - ``vdec_mvscale``
+     - 3,000
+   * - interpolation, 4 lanes
+     - ``vdec_interp``, ``vdec_interp_lane``
+     - 20,000
+   * - reconstruction
+     - ``vdec_recon``
+     - 5,000
+   * - window state, fetch and fill control
+     - ``vdec_winfill``
+     - 5,000
+   * - bank logic of the two windows
+     - ``vdec_window``, ``vdec_sram_2p``
+     - 3,000
+   * - ring node, core registers, clocks, resets and port registers
+     - ``vdec_ring``, ``vdec_regs``, ``vdec_clkrst``, ``vdec``
+     - 4,000
+   * - total
+     -
+     - 50,000
+
+At about 0.14 um2 a cell after scan insertion, the cells take about
+7,000 um2.
+
+The sizing parameter is ``LANES`` on ``vdec``. A lane holds two horizontal and
+two vertical 4-tap filters with their product registers and a store of four
+filtered rows for each direction, about 4,500 cells. The transport register,
+coefficient selection, bidirectional average and output register are shared
+by all lanes, about 2,000 cells. ``LANES`` is planned at 4, which gives the
+20,000 cells above. The RTL accepts 4 and 8. With 8, lanes 4 to 7 take the
+backward rows while lanes 0 to 3 take the forward rows, so a bidirectional
+macroblock reads both windows in the same cycle. The block then grows to about
+68,000 cells, which would fill the middle region of the floorplan to about 78%
+against its 65%, so 8 lanes is a trial for synthesis and simulation. Other values bring nothing or miss
+the goals (see Lane schedule).
+
 Units and their interfaces
 --------------------------
 
@@ -249,3 +311,781 @@ Wrappers
 output ``gated_clock``. Every unit that gates a clock takes ``scan_en`` as an
 input port and ties it to ``test_enable``. ``vdec_sync`` has ``clock``,
 ``data_in`` and ``data_out``, with parameter ``WIDTH``.
+
+Lane schedule
+-------------
+
+A lane owns two adjacent output columns of one plane of one reference. Its two
+horizontal filters take its part of a source row in one cycle, and its two
+vertical filters give one output row a cycle once its store holds four rows of
+the current half. Every lane that works on a row takes it in the same cycle. A
+lane keeps its column pair for a whole reference of a macroblock, because its
+store holds four rows of that pair only.
+
+The 4-tap support adds three source rows to the output rows of each block. One
+line of one plane is read a cycle. Cb and Cr rows alternate, because a Cb line
+and a Cr line of the same parity sit in the same chroma banks and cannot be read
+in one cycle.
+
+.. list-table:: Source rows for one reference
+   :header-rows: 1
+
+   * - motion
+     - luma
+     - Cb + Cr
+     - total
+   * - frame
+     - 11 (8 output rows)
+     - 7 + 7 (4 output rows each)
+     - 25
+   * - field
+     - 2 x 7 (two halves of 4 output rows)
+     - 10 + 10 (two halves of 2 output rows each)
+     - 34
+
+A luma row covers 8 output columns, which is four column pairs, and a chroma
+row covers the 4 columns of one component, two pairs. With 4 lanes a luma row
+takes one cycle on all four lanes, and a chroma row one cycle on two of them
+(lanes 0 and 1 for Cb, 2 and 3 for Cr). With 2 or 3 lanes each luma row must
+pass twice, once for each set of column pairs, and since a lane's store holds
+one pair, the first pass covers every row of the half before the second pass
+starts. Lanes beyond four cannot form a second group of four, so 5 to 7 lanes
+run as 4, and only 8 lanes give the backward reference lanes of its own.
+
+The first prediction row needs source rows 0 to 3 of the first luma half.
+With 4 lanes the fourth row issued completes it, which gives the 18 cycles of
+the prediction path in Latency. Every row issued before it adds a cycle. With
+2 or 3 lanes the first pass adds 11 rows in frame motion and 7 in field
+motion, and a bidirectional macroblock that shares the lanes adds its
+interleaved backward rows. The bidirectional average adds one more cycle.
+
+.. list-table:: Lane schedule (planned)
+   :header-rows: 1
+
+   * - ``LANES``
+     - cycles a luma row
+     - single reference, frame / field
+     - bidirectional, frame / field
+     - first prediction row, single, frame / field
+     - first prediction row, bidirectional, frame / field
+     - RTL
+   * - 2, 3
+     - 2
+     - 36 / 48
+     - 72 / 96
+     - 29 / 25
+     - 45 / 37
+     - no
+   * - 4
+     - 1
+     - 25 / 34
+     - 50 / 68
+     - 18 / 18
+     - 23 / 23
+     - yes, planned
+   * - 5 to 7
+     - 1
+     - 25 / 34
+     - 50 / 68
+     - 18 / 18
+     - 23 / 23
+     - no
+   * - 8
+     - 1
+     - 25 / 34
+     - 25 / 34
+     - 18 / 18
+     - 19 / 19
+     - yes, trial
+
+The cycles a macroblock are the lanes' busy cycles. The fill port sets a
+second bound, derived in Reference windows. Below 4 lanes the first prediction
+row misses 24 cycles in both motion types and 32 when bidirectional, and a
+field-motion macroblock misses 40 cycles. From 5 to 7 lanes nothing is gained
+over 4. The RTL therefore implements 4 and 8.
+
+Two vertical filters a lane are needed for field motion. With one, an output
+row takes two filter cycles, the store cannot take a new row until its oldest
+row has been used, and the row stream of a field-motion macroblock stretches
+from 34 to 42 cycles, over the goal of 40.
+
+Intra macroblocks do not use the lanes. The intake takes two tokens a cycle,
+so a macroblock of up to 80 tokens stays within 40 cycles.
+
+Latency
+-------
+
+The goal counts from the acceptance of a macroblock's last header beat to its
+first luma row at ``recon_data``, at most 24 cycles and 32 when bidirectional,
+under the conditions that the interface specification gives in section
+Throughput and latency. Both the prediction and the residual path into
+reconstruction must meet it. The counts below are planned, and the latency run
+measures the real ones.
+
+.. list-table:: Prediction path, 4 lanes, single reference (planned)
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - last header beat taken into the port register
+   * - 1
+     - header decode
+   * - 2
+     - vector scaling, integer and phase split, source positions
+   * - 3
+     - window hit test and landed check
+   * - 4
+     - read command for source row 0
+   * - 5
+     - bank addresses, SRAM read
+   * - 6
+     - bank select and byte alignment, registered beside the cluster
+   * - 7
+     - transport to the lanes
+   * - 8
+     - horizontal products
+   * - 9
+     - horizontal sums, row 0 in the store
+   * - 10 to 12
+     - rows 1 to 3 in the store
+   * - 13
+     - vertical products of output row 0
+   * - 14
+     - vertical sum
+   * - 15
+     - rounding and clip, prediction row 0 to reconstruction
+   * - 16
+     - add residual
+   * - 17
+     - clip to 0..255, output register
+   * - 18
+     - luma row 0 at ``recon_data``
+
+A bidirectional macroblock interleaves forward and backward rows, so its
+backward row 3 is issued four cycles later, and the average takes one cycle.
+It reaches ``recon_data`` at cycle 23. With 8 lanes both rows are issued
+together and the figure is 19.
+
+The residual path must keep up when the coefficient start beat is offered in
+the same cycle as the first header beat after an idle gap. The first reduced
+luma row comes from Y0 and Y1 in both DCT types, and the stream carries them
+first. The two row units and the two column units therefore transform Y0 and
+Y1 side by side, then Y2 and Y3, then Cb and Cr, four cycles a pair in each
+unit.
+
+.. list-table:: Residual path, Y0 and Y1 in two token beats (planned)
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - start beats of both streams taken into the port registers
+   * - 1
+     - pairing by sequence number
+   * - 2, 3
+     - token beats of Y0 and Y1, two tokens a cycle
+   * - 4
+     - inverse scan and weight selection of the last beat
+   * - 5, 6
+     - quantization products
+   * - 7
+     - truncation and saturation, Y1 complete
+   * - 8 to 11
+     - rows 0 to 3 of Y0 and Y1 enter the row units
+   * - 13
+     - last row result in the transpose store (three stages)
+   * - 14 to 17
+     - columns 0 to 3 enter the column units
+   * - 19
+     - last column result, residual row 0 complete (three stages)
+   * - 20
+     - add prediction
+   * - 21
+     - clip to 0..255, output register
+   * - 22
+     - luma row 0 at ``recon_data``
+
+The last header beat of a single-reference macroblock is its vector beat, at
+cycle 1 or later, so the residual path gives a latency of 21 cycles and sets
+the single-reference figure. A bidirectional header has two vector beats, so
+the residual path gives 20 and the prediction path sets the figure. Each token
+beat of Y0 and Y1 beyond two adds one cycle, so the single-reference goal
+holds for up to five beats.
+
+.. list-table:: Latency of the first row (planned)
+   :header-rows: 1
+
+   * - macroblock
+     - prediction path
+     - residual path
+     - latency
+     - goal
+   * - single reference
+     - 18
+     - 21
+     - 21
+     - 24
+   * - bidirectional, 4 lanes
+     - 23
+     - 20
+     - 23
+     - 32
+   * - bidirectional, 8 lanes
+     - 19
+     - 20
+     - 20
+     - 32
+
+A far block, or a strip that has not landed, stalls the read sequencer, and
+the stall adds to these figures as the interface specification states.
+
+Reference windows
+-----------------
+
+Each reference has a window of four strips. A strip is four word columns, 32
+reduced luma pixels wide and 64 lines high, with the matching 16-pixel-wide,
+32-line-high strips of Cb and Cr. A window therefore holds 128 x 64 luma
+pixels (1,024 words) and 64 x 32 pixels of each chroma component (512 words
+together). It sits in eight luma and four chroma banks of 128 words, 12 of the
+SRAMs. Lines and word columns are taken modulo the window, so a strip is
+replaced in place and no data moves.
+
+.. list-table:: Luma banks (word column w = x / 8 modulo 16, line l modulo 64)
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - bank
+     - l[0], w[1:0]
+   * - word address
+     - l[5:1], w[3:2]
+
+.. list-table:: Chroma banks (word column w = x / 8 modulo 8, line l modulo 32, component c)
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - bank
+     - l[0], w[0]
+   * - word address
+     - c, l[4:1], w[2:1]
+
+A luma fill beat holds four consecutive words of one line, which lie in the
+four banks of that line's parity. A chroma fill beat holds two words of each of
+two adjacent lines, which lie in all four chroma banks. Every beat is therefore
+written in one cycle. An 11-pixel luma span touches at most three consecutive
+words and a 7-pixel chroma span at most two, each in its own bank of the line's
+parity, so a source row is read in one cycle. A Cb line and a Cr line of the
+same parity share their banks, which is why chroma rows alternate.
+
+Fill budget
+~~~~~~~~~~~
+
+A strip is filled by 96 beats: 64 luma beats, one a line, and 16 beats each of
+Cb and Cr, one for each pair of lines. A window moves by one strip when the
+macroblocks enter the next strip group, every four macroblocks, so a moving
+window costs 96 / 4 = 24 beats a macroblock. The fill port takes one beat a
+cycle. A P picture moves one window and is bound at 24 cycles a macroblock,
+below the lanes' 25 and 34. A B picture whose macroblocks use both references
+moves both windows and is bound at 48 cycles a macroblock, which sets the pace
+of its single-reference macroblocks and leaves its bidirectional ones (50 and
+68) to the lanes. A new macroblock row, a first macroblock of a picture or any
+other jump replaces all four strips, 384 beats a window.
+
+The new strip of a group is the rightmost one, which a macroblock with a small
+vector first reads in the following group. Its fill therefore has a lead time
+of about four macroblocks of lane work, about 100 cycles, before anything
+waits on it.
+
+A 1080i feed has 120 x 68 = 8,160 macroblocks a frame at 29.97 frames a
+second, so 48 feeds need 11.74 million macroblocks a second. At 1.125 GHz that
+allows 95.8 cycles a macroblock on average. The row averages below take each
+macroblock at the larger of its lane and fill bounds and add the reload at the
+start of the row without overlap.
+
+.. list-table:: Row averages, 120 macroblocks a row (planned)
+   :header-rows: 1
+
+   * - picture and macroblocks
+     - lanes
+     - fill
+     - cycles a row
+     - cycles a macroblock
+   * - P, frame motion
+     - 25
+     - 24
+     - 120 x 25 + 384 = 3,384
+     - 28.2
+   * - P, field motion
+     - 34
+     - 24
+     - 120 x 34 + 384 = 4,464
+     - 37.2
+   * - B, single reference, either motion
+     - 25 or 34
+     - 48
+     - 120 x 48 + 768 = 6,528
+     - 54.4
+   * - B, bidirectional, frame motion
+     - 50
+     - 48
+     - 120 x 50 + 768 = 6,768
+     - 56.4
+   * - B, bidirectional, field motion
+     - 68
+     - 48
+     - 120 x 68 + 768 = 8,928
+     - 74.4
+
+Each 120 cycles of fabric latency at the start of a row adds one cycle to the
+average. The worst row, bidirectional field motion, leaves 21.4 cycles a
+macroblock, about 2,570 cycles a row, for far blocks and fabric latency.
+
+Window reach
+~~~~~~~~~~~~
+
+A macroblock in strip group q (``mb_x >> 2``) at position j = ``mb_x`` mod 4
+within the group sees strips q-1 to q+2. Vertically the window starts A =
+``window_above`` lines above the macroblock (A/2 for chroma) and is 64 lines
+high.
+
+.. list-table:: Luma margins around the macroblock, j = 0 to 3
+   :header-rows: 1
+
+   * - side
+     - margin (reduced pixels or lines)
+     - reach of the integer vector
+   * - left
+     - 32 + 8j, 32 to 56
+     - -(31 + 8j)
+   * - right
+     - 88 - 8j, 88 to 64
+     - 86 - 8j
+   * - above
+     - A
+     - 1 - A
+   * - below
+     - 56 - A
+     - 54 - A
+
+The reach is the margin less the filter support, one pixel before and two
+after the block. With the default A = 28 a frame-motion vector reaches 27
+reduced lines up and 26 down, which is 54 and 52 lines of the full picture.
+A field-motion vector reaches about as far in frame lines. The chroma window
+has half the margins, and its reach matches the luma within a pixel. Each
+plane, and each half in field motion, is tested as a block of its own.
+
+A far block is fetched a row at a time, in the order the lanes take the rows,
+so a reference whose planes are all far takes 25 requests in frame motion and
+34 in field motion.
+The requests are issued back to back after the strip requests that the same and
+earlier macroblocks need, the beats stream through the alignment stage into
+the lanes, and prediction waits for the fabric's round trip and then one row a
+cycle. With a fabric latency of 200 cycles a far block costs about 230 cycles,
+so the worst row's margin covers about ten far blocks.
+
+Floorplan
+---------
+
+The outline is a 5:1 rectangle with its long edges north and south. Its area
+comes from a starting utilization of 52%, counted as the floorplan tool and the
+sign-off report count it, every instance (standard cells of the scan netlist
+and macros) over the core area.
+
+.. list-table:: Outline (planned)
+   :header-rows: 1
+
+   * - item
+     - area, um2
+   * - standard cells, about 50,000
+     - 7,000
+   * - 24 SRAMs, 8.36 x 33.6 um (281 um2 each)
+     - 6,742
+   * - PLL, 24 x 36 um
+     - 864
+   * - all instances
+     - 14,606
+   * - core at 52%
+     - 28,088, about 375 x 75 um
+
+Width and height are sqrt(5 x 28,088) = 375 um and 75 um, snapped to the
+0.27 um rows and 0.054 um sites. The figure is set by the first synthesis and
+is frozen with the RTL.
+
+Macro row
+~~~~~~~~~
+
+The SRAMs line the south edge, flush with it, because their fills come from
+the south. Reference 0 (forward) takes the west end and reference 1
+(backward) the east end. Each cluster is six mirrored pairs of SRAMs, the left
+one flipped (MY) and the right one in R0, so that both pin edges face a
+vertical channel of about 8 um between them. A pair is 8.36 + 8 + 8.36 = 24.7
+um wide, and a cluster about 150 um long and 33.6 um tall.
+
+The PLL sits at the center of the south edge, between the clusters, where its
+quiet supply is fed. Its signal pins face north. It has a 5 um halo free of
+cells and a routing blockage for M1 to M5 over it and its halo, so its keep-out
+is 34 x 41 um. The two gaps of about 20 um between the clusters and the
+keep-out hold the south port registers.
+
+Logic band
+~~~~~~~~~~
+
+Above the macro row a logic band 41.4 um tall runs the whole length (75 -
+33.6 um). Over each cluster it holds that reference's read select, alignment
+register, fill write register and window state, so the SRAM read, bank select
+and byte alignment stay within the cluster's length. The aligned rows reach
+the lanes in the next cycle.
+
+.. list-table:: Regions of the band (planned, at most 65% each)
+   :header-rows: 1
+
+   * - region
+     - x, um
+     - contents
+     - cells
+     - cell area, um2
+     - area, um2
+     - density
+   * - west
+     - 0 to 108
+     - intake, inverse DCT, reference 0 window logic, ring node, clocks and
+       resets
+     - 13,000
+     - 1,820
+     - 4,470
+     - 41%
+   * - middle
+     - 108 to 268
+     - lanes, average, reconstruction, south port registers beside the PLL
+     - 25,000
+     - 3,500
+     - 7,750
+     - 45%
+   * - east
+     - 268 to 375
+     - reference 1 window logic, vector scaling, window fill control, core
+       registers
+     - 12,000
+     - 1,680
+     - 4,430
+     - 38%
+
+The middle region includes the two gaps beside the PLL keep-out and loses the
+band above it. Every region leaves more than 20% of growth for timing repair
+and the clock tree before it reaches 65%. The CI floorplan check reports the
+density of each after global placement.
+
+Pins
+~~~~
+
+Pins are placed by a script from the port table. North and south pins are on
+M5 and M7, west pins on M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - place
+   * - north
+     - ``coef_*``, ``hdr_*``
+     - 132
+     - over the intake in the west region
+   * - north
+     - ``clk_out_north``
+     - 1
+     - above the middle tap of the clock trunk
+   * - south
+     - ``recon_*``, ``clk_out_south``
+     - 68
+     - west of the PLL keep-out
+   * - south
+     - ``fill_*``, ``fetch_*``
+     - 308
+     - east of the PLL keep-out, over cluster 1 as needed
+   * - west
+     - ``ring_*``, ``pll_ref_clk``, ``rst_n``, ``scan_*``
+     - 41
+     - in the band
+
+South pins reach the band on M5 and M7 over the SRAMs, whose obstruction ends
+at M4, and never cross the PLL keep-out. At four M5 tracks a pin the 308 fill
+and fetch pins need about 60 um of edge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - registers
+     - modes
+   * - ``core_clk``
+     - PLL output pin ``clk_out``
+     - 0.8889 ns
+     - datapath, SRAMs, core registers
+     - ``func``
+   * - ``ring_clk``
+     - port ``ring_clk``
+     - 10 ns
+     - ring node, ring registers and PLL control in ``func``
+     - ``func``, ``shift``
+   * - ``ref_clk``
+     - port ``pll_ref_clk``
+     - 40 ns
+     - none, PLL reference only
+     - ``func``, ``shift``
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 10 ns
+     - every scan flop, through both clock multiplexers
+     - ``shift``
+
+All clocks are asynchronous to each other. The uncertainty is 27 ps for setup,
+the PLL's 20 ps of period jitter included, and 8 ps for hold, with 5% derates
+on cells and nets.
+
+The core clock leaves the block on ``clk_out_north`` and ``clk_out_south``,
+which clock the parser cluster and the memory fabric. Each is a generated
+clock on its output port, a copy of ``core_clk`` in ``func`` and of
+``scan_clk`` in ``shift``, and is timed as a forwarded clock. Both are taken
+from the trunk, ahead of the leaf buffers.
+
+Two plain multiplexers select the clocks, the bypass multiplexer beside the
+PLL output (PLL or ``scan_clk``) and the ring multiplexer (``ring_clk`` or
+``scan_clk``). Their select is ``scan_mode``, which is static. It changes only
+while ``rst_n`` and ``ring_rst_n`` are low and the clocks are low, and the ring
+reset holds the PLL in reset with its output stopped, so no input of either
+multiplexer toggles while the select moves. A glitch-free multiplexer was not
+used, because its enable flops power up at random and it can wait forever for
+edges of a stopped clock.
+
+The core tree starts at the PLL output in the middle of the south edge. After
+the bypass multiplexer a trunk runs north into the band and then east and
+west on M6 and M7 at double width and spacing, tapping each cluster and the
+middle. Leaf trees start at the taps. The 48 clock pins of the SRAMs hang on
+the register tree, so that the SRAMs and their flops see the same arrival.
+
+.. list-table:: Core clock insertion at SS (planned)
+   :header-rows: 1
+
+   * - element
+     - delay, ps
+   * - bypass multiplexer
+     - 40
+   * - trunk, 190 um in BUFx12f LVT stages about 45 um apart
+     - 120
+   * - leaf buffer
+     - 50
+   * - clock gate, ICGx2 or larger where it drives many flops
+     - 70
+   * - total, against the specification's 350
+     - 280
+
+The skew target is 80 ps. The ring tree is small and stays at the west end.
+
+Timing budgets
+--------------
+
+At SS, 0.63 V and 100 C, the period less 27 ps of uncertainty and 5% of
+derate leaves (888.9 - 27) x 0.95 = 819 ps, about 820 ps a stage. A stage
+holds a 16-bit add and a small multiplexer, or one 8 x 8 product.
+
+Every port has its register beside the pin. The north budget of 355 ps leaves
+(888.9 - 355 - 27) x 0.95 = 482 ps for the pin to its register, and the south
+budget of 445 ps leaves 396 ps.
+
+The SRAM read is the longest planned path. The read command register drives
+the bank addresses, the banks read on the next edge, and the select and
+alignment are registered at the end of that read cycle beside the cluster.
+
+.. list-table:: SRAM read path at SS (estimate)
+   :header-rows: 1
+
+   * - element
+     - ps
+   * - clock to output, 218 ps typical with the 10% derate
+     - 240
+   * - bank select, two multiplexer levels
+     - 70
+   * - byte alignment, three multiplexer levels
+     - 105
+   * - wire over a cluster, about 75 um
+     - 80
+   * - setup of the alignment register
+     - 25
+   * - total, of 820
+     - 520
+
+The SRAM has a typical view only, so its clock to output and every total that
+includes it are estimates until a characterized view exists. The aligned row
+then has a whole cycle for up to 190 um of wire to the farthest lane.
+
+A tap product and its sum do not fit one stage at SS. Each horizontal filter
+registers its four 8 x 8 products and sums them (18 bits) in the next stage.
+Each vertical filter registers its 18 x 8 products, which have the depth of an
+8 x 8 product and a wider final add, and sums, rounds and clips them in the
+stages that follow. The inverse quantization registers its products over two
+stages. Flops and clock buffers use LVT, logic RVT and LVT, and SLVT is kept to
+at most 25% of the cells.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+   * - M1, M2
+     - cell rails
+   * - M5
+     - straps, also across every SRAM down to its M4 straps
+   * - M6
+     - straps
+   * - M7
+     - light straps
+   * - M8, M9
+     - main straps, the block's VDD and VSS pins on M9
+
+VDDPLL is a separate net with its own M8 and M9 straps over the PLL, which
+drop onto the PLL's M7 supply pins. It is fed at the center of the south edge,
+and the core's VDD straps stop short of it. VSS is shared.
+
+.. list-table:: Static drop budget
+   :header-rows: 1
+
+   * - net
+     - limit
+     - at 0.7 V
+   * - VDD, VSS
+     - 2.5%
+     - 17.5 mV
+   * - VDDPLL
+     - 2%
+     - 14 mV
+
+The drop is computed at the workload's power. Each SRAM counts 2.5 mW at full
+access and the PLL 2.8 mW (4 mA at 0.7 V). The kit's SRAM Liberty carries its
+own clock energies, so the SRAM view reaches sign-off as a run-time copy
+without its power groups, and the PLL's own Liberty has none. The macros then
+count once, 24 x 2.5 + 2.8 = 62.8 mW. The SRAMs alone draw about 86 mA from
+VDD, all of it in the two clusters along the south edge, where the M5 straps
+cross every SRAM and the M8 and M9 straps feed them from above. The PLL's 4 mA
+within 14 mV allows 3.5 ohm from the feed to its pins.
+
+Resets, modes and scan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserted by
+     - released
+     - clears
+   * - ``core_reset``
+     - ``rst_n`` low, the PLL in reset or lock low, asynchronously
+     - third ``core_clk`` edge after all three clear
+     - every core register but the configuration sets, the owed-beat count
+       and the request serial number
+   * - ``core_cold_reset``
+     - a ring reset, with ``core_reset``
+     - with ``core_reset``
+     - what survives a warm reset
+   * - ring reset
+     - ``ring_rst_n`` low, asynchronously
+     - on ``ring_clk``, through its synchronizer
+     - ring node and ring registers, which put the PLL in reset
+
+The ASAP7 scan flop has no asynchronous reset, so every datapath and control
+flop resets synchronously on ``core_reset`` (active high). The synchronizer
+holds ``core_reset`` for two clock edges after its inputs clear, so every
+synchronous reset takes effect even when the clock was stopped through the
+reset. Only the reset synchronizers and the lock-loss latch use asynchronous
+flops. The latch is set by any drop of lock while the PLL is out of reset and
+is cleared from the ring.
+
+The modes are ``func`` and ``shift``, each with its own SDC. In ``shift``,
+``scan_mode`` selects ``scan_clk`` at both clock multiplexers, so every chain
+shifts on one clock. It also holds the PLL in reset with its configuration
+pins at their reset values, and bypasses the reset synchronizers.
+
+Scan has 8 chains from ``scan_in[i]`` to ``scan_out[i]``, balanced by flop
+count and stitched by placement after the first global placement. A lockup
+latch is placed wherever a chain passes between the ring and the core trees,
+whose insertion delays differ. The reset synchronizers and the lock-loss latch
+stay off the chains, and no chain ends on a synchronizer's first stage. Clock
+gates are ICG cells behind ``vdec_clock_gate`` with their test enable on
+``scan_en``, so gated flops shift. ``scan_en`` gets a buffer tree. Until the
+chains are stitched, ``scan_out`` is tied low in the RTL.
+
+Verification
+------------
+
+The self-checking testbench runs on the RTL against the reference model's
+vectors, once for each run below, and ends with ``BENCH PASS``. Sign-off runs
+the same bench on the synthesized and the final netlist. A fabric model
+answers fetch requests in order and checks each against the expected list.
+The ``FIGURE`` lines of the workload run become the sign-off goals
+``bench_mb_cycles``, ``bench_bidir_mb_cycles``, ``bench_vector_latency`` and
+``bench_bidir_vector_latency``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``workload``
+     - sustained P and B pictures in both motion and DCT types, against a
+       fabric that returns one beat a cycle. Prints ``mb_cycles``,
+       ``bidir_mb_cycles``, ``vector_latency``, ``bidir_vector_latency`` and
+       the row averages of P and B pictures, and gives the activity for power
+   * - ``intra``
+     - intra macroblocks, no prediction and no window moves
+   * - ``backpressure``
+     - random gaps and backpressure on every valid/ready port
+   * - ``far_pan``
+     - a pan with a far vector and a fabric latency longer than a strip's lead
+       time
+   * - ``far_both``
+     - bidirectional macroblocks with both blocks far, fabric latency 200
+       cycles, under a progress watchdog
+   * - ``far_strip``
+     - a far forward block in a bidirectional macroblock whose backward block
+       needs a new strip that the previous macroblock still reads
+   * - ``chroma_beats``
+     - back-to-back chroma fill beats accepted one a cycle
+   * - ``latency``
+     - header and coefficients offered in the same cycle after idle, single
+       and bidirectional, against 24 and 32 cycles
+   * - ``warm_reset``
+     - ``rst_n`` in mid-traffic with fetches outstanding and ``fill_valid``
+       held, the owed-beat drain, a fill, a header and a ring access in the
+       first cycle after reset, and re-pairing of the streams by sequence
+       number
+   * - ``lock_drop``
+     - lock dropped for 3 ns and for 1 us with fetches outstanding,
+       ``LOCK_LOST`` and recovery
+   * - ``ring_reset``
+     - a cold reset in mid-traffic, ring access while the core is in reset,
+       a refused PLL configuration write, reprogramming and restart
+   * - ``config_sets``
+     - pictures alternating between the configuration sets, writes to the idle
+       set while the other is in flight, and a sequence mismatch
+
+The four-state reset check (tests/reset_x/) runs in the four-state simulator.
+It fails if any control output is unknown after reset, or if the PLL's reset
+and configuration pins move through ``func``, 2,000 shift cycles and ``func``
+again with ``ring_rst_n`` high. A scan shift simulation passes a pattern
+through every chain. The CI floorplan check holds the placed design to the
+utilization, region densities, keep-outs, pin sides, macro orientation,
+routing layers and chains above. The remaining figures are judged by the
+sign-off command. The design review lists the finding that each run covers and
+whether it has passed.

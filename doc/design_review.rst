@@ -1,0 +1,291 @@
+Hamadan-VDEC design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below is a
+case that they worked through and showed to fail, with the fix now in the
+plan and the interface specification, or the reason for none. A finding is
+high when it breaks a function, a goal or a limit, and medium when it costs
+margin or counts a figure wrongly. A revised plan and the changes made while
+writing the specification were reviewed the same way. A row is planned until
+the test or run that covers it exists and passes.
+
+First plan
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - One horizontal filter output a lane a cycle needs two cycles a source
+       row. A field-motion P macroblock then takes 48 cycles and a
+       bidirectional one 96, over 40 and 80 and short of the rate for 48
+       feeds.
+     - high
+     - Two horizontal filters a lane, so a lane filters its part of a row in
+       one cycle. A macroblock takes 25 or 34 cycles single and 50 or 68
+       bidirectional.
+     - ``workload`` with field-motion P and B pictures (``mb_cycles``,
+       ``bidir_mb_cycles``), sign-off goals
+     - planned
+   * - R2
+     - Each window step costs 24 beats on the one fill port. Moving both
+       windows in a B picture costs 48 beats a macroblock, over the 40-cycle
+       pace, and each new row reloads 384 beats a window.
+     - high
+     - None to the port, whose width is fixed. The plan states the fill bounds
+       and the row averages, ``mb_cycles`` is measured on P pictures and
+       ``bidir_mb_cycles`` on bidirectional macroblocks of B pictures, and the
+       row averages are held under 95.8 cycles.
+     - ``workload`` against a fabric that returns one beat a cycle, printing
+       the row averages
+     - planned
+   * - R3
+     - A strip fill was requested before its slot was free, and a far-row
+       request queued behind it. The strip's beats could not be written while
+       the stalled macroblock could still read the slot, so the far row never
+       arrived.
+     - high
+     - A strip is requested only once no macroblock can read the strip that
+       it replaces, so every beat is written as it arrives.
+     - ``far_pan`` with a fabric latency longer than a strip's lead time,
+       under the watchdog
+     - planned
+   * - R4
+     - Four consecutive chroma words of one line fall in two banks, so each
+       chroma beat needed two write cycles.
+     - medium
+     - A chroma beat holds two words of each of two adjacent lines, one in
+       each of the four banks.
+     - ``chroma_beats``, the SRAM wrapper's assertion of one write a bank a
+       cycle
+     - planned
+   * - R5
+     - With the header and coefficients offered together after idle, one row
+       and one column unit gave the first residual row at cycle 25 and the
+       output at 28, over 24.
+     - medium
+     - Y0 and Y1 are taken first, through two row and two column units side
+       by side. The residual path is planned at 21 cycles.
+     - ``latency`` and ``workload`` (``vector_latency``), sign-off goals
+     - planned
+   * - R6
+     - A warm reset with 20 fetches outstanding cleared the request queue,
+       and the beats that followed were matched to new requests. A reset
+       inside a macroblock left the coefficient and output streams shifted. A
+       3 ns lock drop slipped past the ring's synchronizer, and ports gated
+       by the asynchronous reset gave untimed paths.
+     - high
+     - The owed-beat count survives a warm reset and those beats are drained.
+       Both input streams mark the first beat of each macroblock, and each
+       output macroblock starts with an address beat marked by
+       ``recon_first``. A lock loss sets an asynchronous sticky latch. Port
+       valid and ready outputs are cleared by ``core_clk`` registers.
+     - ``warm_reset``, ``lock_drop``, sign-off crossings and constrained
+     - planned
+   * - R7
+     - In a bidirectional macroblock with both blocks far, the forward rows
+       came back first while the lanes took forward and backward rows in
+       turn, and no buffer could hold the far rows.
+     - high
+     - Far rows are requested one a request, in the order the lanes take
+       them.
+     - ``far_both`` with 200 cycles of fabric latency, under a progress
+       watchdog
+     - planned
+   * - R8
+     - At 2 lanes the first prediction row takes 29 cycles, 45 bidirectional,
+       over 24 and 32. From 5 to 7 lanes throughput does not improve.
+     - high
+     - The plan derives the schedule for every ``LANES`` from 2 to 8. The
+       goals hold from 4 lanes, and the RTL accepts 4 and 8.
+     - every bench run at ``LANES`` = 4, a synthesis and bench trial at
+       ``LANES`` = 8 in runs/
+     - planned
+   * - R9
+     - The PLL control flops were on the scan chains, so every shift cycle
+       toggled the PLL's reset and configuration pins, and a ring reset
+       changed the configuration on the same edge as the PLL reset.
+     - high
+     - The ring reset and ``scan_mode`` assert the PLL reset pin directly.
+       The configuration pins hold their reset values in ``scan_mode`` and
+       come from a holding register that loads only after the PLL reset has
+       been asserted for a ring cycle.
+     - four-state reset check (``func``, 2,000 shift cycles, ``func``, with
+       ``ring_rst_n`` high), ``ring_reset``
+     - planned
+   * - R10
+     - The first floorplan put 36,000 of 48,000 cells into a center 106 um
+       wide, 83% before growth, while the channels between the SRAMs stayed
+       near 15%.
+     - high
+     - SRAMs along the south edge under a 41 um logic band the length of the
+       block, utilization counted over every instance as the tools count it,
+       and every region planned at 65% or less.
+     - CI floorplan check of region densities after global placement
+     - planned
+   * - R11
+     - The planned SRAM abstract of 21.6 x 24 um left its pins facing a
+       neighbour's obstruction and wasted the center when rotated, while the
+       kit has a two-port 128 x 64 macro.
+     - high
+     - The kit's ``fakeregfile_128x64`` (8.36 x 33.6 um, pins on M4 on its
+       west edge) in mirrored pairs facing 8 um channels, with the project's
+       own behavioural model.
+     - CI floorplan check of orientation and pin sides, sign-off macros,
+       global routing of the first layout in runs/
+     - planned
+   * - R12
+     - A gated flop at the west end was clocked about 405 ps after the PLL
+       output, against 350, with a trunk of 250 ps.
+     - high
+     - A trunk of BUFx12f LVT stages about 45 um apart on double-width M6 and
+       M7 (120 ps for 190 um), ICGx2 or larger where a gate drives many flops,
+       and the bypass multiplexer counted, about 280 ps.
+     - the clock-tree trial at SS to the end SRAM pins and gated flops in
+       runs/, sign-off clocks
+     - planned
+   * - R13
+     - The cells limit of 100,000 lets synthesis reach 150,000 cells, because
+       the size check allows 1.5 times the setting.
+     - medium
+     - None to the limit. It is a ceiling against a runaway synthesis at twice
+       the plan, because synthesis settings alone move the count by half. The
+       planned size stays 50,000, ``LANES`` is set to come nearest it, and the
+       README reports the count.
+     - first synthesis count in runs/, sign-off size
+     - planned
+   * - R14
+     - Sign-off adds the stated macro power to the Liberty's own, and the
+       kit's SRAM view carries about 6 mW of clock energy at full clocking,
+       so each SRAM would count 5 to 8.7 mW against 2.5.
+     - medium
+     - The SRAM view reaches sign-off as a run-time copy without power
+       groups, and the PLL's Liberty has none, so the 2.5 and 2.8 mW count
+       once, about 62.8 mW for the macros.
+     - sign-off power (``macro_power_mw`` near 62.8, 2.5 mW an SRAM in the
+       instance table)
+     - planned
+
+Revised plan
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R15
+     - The parser cluster and the memory fabric run on the core clock, but
+       the block had no output to give it to them.
+     - high
+     - Clock outputs ``clk_out_north`` and ``clk_out_south``, generated
+       clocks on their ports timed as forwarded clocks. The integration
+       notes state how the chip balances them.
+     - sign-off sdc, clocks and slack in ``func`` and ``shift``, the bench
+       measuring the core clock on ``clk_out_north``
+     - planned
+   * - R16
+     - A glitch-free clock multiplexer switches only on edges of both clocks,
+       and its enable flops power up at random. With the PLL stopped it could
+       block forever.
+     - high
+     - Plain combinational multiplexers with ``scan_mode`` as a static
+       select, which changes only in reset with the clocks low.
+     - four-state reset check through entry to and exit from scan mode,
+       ``ring_reset``
+     - planned
+   * - R17
+     - A bidirectional macroblock with a far forward block issued its far-row
+       requests before the strip that its backward block needed. The lanes
+       took the first forward row and waited for the strip, whose beats were
+       queued behind the far rows that waited for the lanes.
+     - high
+     - A macroblock's far-row requests are issued only after every strip
+       request of that and earlier macroblocks.
+     - ``far_strip``
+     - planned
+   * - R18
+     - Filters, weights, quantizer settings and window height could only be
+       changed while macroblocks of the previous picture were in flight, with
+       nothing marking the picture boundary.
+     - high
+     - Two configuration sets, chosen per macroblock by a header bit, with
+       ``SET_IN_FLIGHT`` counts so that software writes only the idle set.
+     - ``config_sets``
+     - planned
+   * - R19
+     - After a warm reset inside a macroblock, a header could be paired with
+       another macroblock's coefficients, such as the header of macroblock
+       101 with the coefficients of 100.
+     - high
+     - A sequence number in the start beat of both streams. They are paired
+       only when the numbers match, and the stream that is behind loses whole
+       macroblocks and sets ``SEQUENCE_MISMATCH``.
+     - ``warm_reset``, ``config_sets``
+     - planned
+
+Changes made with the specification
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R20
+     - With one vertical filter a lane and a sliding store, an output row
+       takes two filter cycles, and a field-motion macroblock takes 42
+       cycles, over 40.
+     - high
+     - Two vertical filters a lane, one for each of its columns, with a
+       sliding store of four rows for each direction. A field-motion
+       macroblock takes 34 cycles.
+     - ``workload`` (``mb_cycles`` on field motion)
+     - planned
+   * - R21
+     - A Cb line and a Cr line of the same parity sit in the same banks, so
+       a schedule that read both in one cycle needed two reads of one bank.
+     - high
+     - One line of one plane is read a cycle, with Cb and Cr rows
+       alternating. Chroma takes 14 cycles a reference in frame motion and 20
+       in field motion.
+     - ``workload``, every run's check of chroma beats against the model
+     - planned
+   * - R22
+     - A window that moved by one word column a macroblock was filled with
+       one word of four lines a beat. Those words lie in two banks, so each
+       beat needed two write cycles.
+     - medium
+     - Windows of four 32-pixel strips, one strip replaced every four
+       macroblocks. A luma beat is four words of one line in four banks, and
+       the average stays 24 beats a macroblock.
+     - ``workload`` and ``far_pan`` across strip groups, ``chroma_beats``,
+       the SRAM wrapper's assertion
+     - planned
+   * - R23
+     - Windows that moved with every macroblock fetched strips that nothing
+       read, 48 beats a macroblock in a B picture even where one reference is
+       used, and fills for intra macroblocks whose references the fabric may
+       not hold.
+     - medium
+     - A window moves only when a macroblock that uses its reference needs
+       it, and any move beyond the next strip group replaces all four
+       strips.
+     - ``workload`` (fetch requests against the expected list), ``intra``
+       (no fetch request)
+     - planned

@@ -1,0 +1,290 @@
+Hamadan-VDEC integration notes
+==============================
+
+``vdec`` is one hard block of about 375 x 75 um, placed with its long edges
+between the parser cluster to the north and the memory fabric to the south.
+It makes the decode-domain clock with its own PLL and hands it to both
+neighbours. Signals use M1 to M7 inside it, and M8 and M9 carry its power
+straps over the whole area, so chip signals must not cross it. The port
+functions, formats and register map are in the interface specification, and
+the outline and clock tree in the plan.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - place
+   * - north
+     - ``coef_valid``, ``coef_ready``, ``coef_data[63:0]``, ``hdr_valid``,
+       ``hdr_ready``, ``hdr_data[63:0]``
+     - 132
+     - M5, M7
+     - west part of the edge, over the intake
+   * - north
+     - ``clk_out_north``
+     - 1
+     - M5, M7
+     - middle of the edge
+   * - south
+     - ``recon_valid``, ``recon_ready``, ``recon_first``,
+       ``recon_data[63:0]``, ``clk_out_south``
+     - 68
+     - M5, M7
+     - west of the PLL keep-out
+   * - south
+     - ``fill_valid``, ``fill_ready``, ``fill_data[255:0]``, ``fetch_valid``,
+       ``fetch_ready``, ``fetch_data[47:0]``
+     - 308
+     - M5, M7
+     - east of the PLL keep-out
+   * - west
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_frame``,
+       ``ring_out_data[7:0]``, ``ring_out_frame``, ``pll_ref_clk``,
+       ``rst_n``, ``scan_clk``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 41
+     - M4, M6
+     - upper 41 um of the edge
+   * - top
+     - VDD, VSS
+     - straps
+     - M9
+     - whole area
+   * - top
+     - VDDPLL
+     - straps
+     - M9
+     - over the PLL, center of the south edge
+
+The LEF of the block gives the exact pin positions. The constraints assume
+that every input is driven as strongly as by a BUFx4_ASAP7_75t_R and that every
+output sees at most 5 fF. Every data and handshake input goes to a register
+beside its pin, and every output comes straight from a register. The ring
+ports are budgeted at 4 ns against ``ring_clk``, and in scan shift every port
+at 4 ns against ``scan_clk``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - frequency
+     - use
+   * - ``pll_ref_clk``
+     - in
+     - 25 MHz
+     - PLL reference, no registers
+   * - ``ring_clk``
+     - in
+     - 100 MHz
+     - register ring
+   * - ``scan_clk``
+     - in
+     - 100 MHz
+     - scan shift, held low in functional operation
+   * - ``clk_out_north``
+     - out
+     - 1.125 GHz
+     - core clock for the parser cluster's side of the north interfaces
+   * - ``clk_out_south``
+     - out
+     - 1.125 GHz
+     - core clock for the memory fabric's side of the south interfaces
+
+The three input clocks and the core clock are asynchronous to each other. The PLL's output has 20
+ps of period jitter, and the block's uncertainty of 27 ps for setup includes
+it. In scan shift both clock outputs carry ``scan_clk``.
+
+The parser cluster and the memory fabric must clock their side of the north
+and south interfaces from ``clk_out_north`` and ``clk_out_south``. The port
+budgets, 355 ps on the north edge and 445 ps on the south edge, count from the
+mean clock arrival at the block's port registers. The layout run reports in
+runs/ the latency from the PLL output to each clock output pin and to that
+mean arrival. The clock outputs leave the trunk ahead of the leaf buffers, so
+their latency is the smaller. The chip should make each neighbour's insertion
+delay, including its wire from the block's pin, equal to the difference, so
+that the neighbour's registers see the edge with the block's. Whatever remains
+of that difference comes out of the port budgets and must be closed in the
+chip's own timing of the two interfaces.
+
+While the PLL is in reset (``PLL_CONTROL`` or a cold reset) both clock
+outputs stop. The neighbours stop at the same time, so no transfer is lost,
+and the block's port registers clear on the first edges after the clock
+returns. A loss of lock holds the core in reset, and the outputs carry
+whatever the PLL gives until lock returns.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - kind
+     - effect
+   * - ``rst_n``
+     - active low, asynchronous assertion
+     - warm reset of the core domain
+   * - ``ring_rst_n``
+     - active low, asynchronous assertion
+     - cold reset of the block, which also puts the PLL in reset
+   * - ``scan_mode``
+     - static
+     - selects ``scan_clk`` for every register, holds the PLL in reset
+
+Both resets may be asserted at any time. The core domain leaves reset on the
+third core clock edge after ``rst_n`` is high, the PLL is out of reset and
+lock is high. While the core is in reset every valid and ready output of the
+core domain is low.
+
+Power-up
+~~~~~~~~
+
+#. Hold ``rst_n``, ``ring_rst_n`` and ``scan_mode`` low, and start
+   ``pll_ref_clk`` and ``ring_clk``.
+#. Release ``ring_rst_n``. The PLL is now in reset (``PLL_CONTROL`` reads 1)
+   and its configuration follows ``PLL_CONFIG``.
+#. Over the ring, write ``PLL_CONFIG`` if the reset value (0x002D, 45 times
+   the 25 MHz reference) is not wanted. The write is accepted only while
+   ``PLL_CONTROL`` is 1.
+#. Write 0 to ``PLL_CONTROL``. The PLL starts with the configuration that it
+   samples as its reset is released.
+#. Read ``STATUS`` until ``LOCK`` is 1, then release ``rst_n`` and read it
+   until ``CORE_IN_RESET`` is 0. Clear the sticky bits by writing 1 to them.
+#. Write the configuration sets. A ring access to a core register made while
+   the core is in reset returns an error and has no effect.
+
+To change the PLL's configuration later, write 1 to ``PLL_CONTROL``, which
+stops the PLL, the core and both neighbours, then write ``PLL_CONFIG``, write
+0 to ``PLL_CONTROL`` and wait for ``LOCK``. The configuration pins never move
+while the PLL runs.
+
+Memory fabric and parser cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a warm reset (``rst_n``, a loss of lock or ``PLL_CONTROL``) the block
+keeps the count of fill beats that it still owes for requests made before the
+reset. It accepts and discards those beats before it issues any new request.
+The memory fabric must therefore not be reset with ``rst_n``, and must keep
+answering every request that it has taken, in order. A reconstructed
+macroblock cut short by the reset is never completed, and the fabric must drop
+it when the next ``recon_first`` arrives. The parser cluster needs no action,
+because the block discards both input streams up to their next start beat and
+pairs them again by sequence number.
+
+A cold reset (``ring_rst_n``) clears the owed-beat count and the request serial
+number, which restarts at 0. The memory fabric must be reset with it and drop
+every request that it has not answered. The block restarts only after the PLL
+is programmed and locks again, as in Power-up.
+
+Scan mode
+~~~~~~~~~
+
+``scan_mode`` may change only while ``rst_n`` and ``ring_rst_n`` are both low
+and ``scan_clk`` and ``ring_clk`` are low. The clock selects are plain
+multiplexers, and the ring reset has stopped the PLL, so no multiplexer input
+then toggles. ``scan_en`` selects shift for the 8 chains from ``scan_in`` to
+``scan_out`` and opens every clock gate. On leaving scan mode the block starts
+again from Power-up.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pins
+     - fed
+     - load
+     - drop within the block
+   * - VDD
+     - M9 straps
+     - over the whole block
+     - standard cells and 24 SRAMs at 2.5 mW each
+     - 2.5%
+   * - VSS
+     - M9 straps
+     - over the whole block
+     - shared by the core and the PLL
+     - 2.5%
+   * - VDDPLL
+     - M9 straps over the PLL
+     - at the center of the south edge, from its own quiet feed
+     - the PLL, 4 mA (2.8 mW at 0.7 V)
+     - 2%
+
+The nominal supply is 0.7 V. The block's drops are measured from its own pins,
+and the chip's drop to those pins adds to them. The chip must therefore keep
+its own share of each rail's total budget to what is left after these figures.
+VDDPLL is fed from its own points and must stay apart from VDD in the chip's
+grid.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - status
+   * - GDS
+     - merged layout with the kit's cells and the SRAM macros
+     - not yet built
+   * - LEF
+     - abstract with outline, pins, obstructions and supply straps
+     - not yet built
+   * - Liberty
+     - timing model of the block at SS, TT and FF, one corner a session
+     - not yet built
+   * - netlist
+     - final Verilog netlist with scan chains
+     - not yet built
+   * - SPEF
+     - parasitics extracted from the final layout, by corner
+     - not yet built
+   * - SDC
+     - constraints/func.sdc and constraints/shift.sdc, each with
+       constraints/common.sdc
+     - written, not yet checked against a layout
+   * - PLL views
+     - macros/pll_dec/, LEF, Liberty at SS, TT and FF without power groups,
+       and a behavioural model
+     - generated by macros/pll_dec/make_views.py
+   * - simulation models
+     - the RTL, the PLL's behavioural model and the project's model of the
+       SRAM macro
+     - in progress
+
+The PLL's views carry no timing arc or check at its boundary, each for a
+written reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL pin
+     - in the views
+     - reason
+   * - ``clk_out``
+     - no arc from ``ref_clk``
+     - it is the root of ``core_clk``, created on this pin in the constraints
+   * - ``reset``, ``config[15:0]``
+     - no setup or hold check
+     - the reset is asynchronous, and the configuration is static while the
+       PLL runs
+   * - ``lock``
+     - asynchronous output
+     - every receiver synchronizes it or uses it to assert a reset
+
+Each view is to be built by make from a clean checkout. Figures that rest on
+the SRAM's typical-only view are estimates in every view.

@@ -278,7 +278,7 @@ written reason:
    * - ``clk_out``
      - no arc from ``ref_clk``
      - it is the root of ``core_clk``, created on this pin in the constraints
-   * - ``reset``, ``config[15:0]``
+   * - ``reset``, ``cfg[15:0]``
      - no setup or hold check
      - the reset is asynchronous, and the configuration is static while the
        PLL runs

@@ -382,8 +382,8 @@ strip is 32 reduced luma pixels wide and 64 lines high, with the matching
 16-pixel-wide, 32-line-high strip of Cb and of Cr. The strip with index s
 starts at luma x = 32 s. For a macroblock in strip group q = mb_x >> 2 and row
 mb_y, the window holds strips q-1 to q+2, starting at luma line
-8 mb_y - A, where A is the configuration set's ``window_above`` (even, default
-28), and at chroma line 4 mb_y - A/2.
+8 mb_y - A, where A is the configuration set's ``window_above`` (a multiple
+of 4, default 28), and at chroma line 4 mb_y - A/2.
 
 A prediction block is one plane of one half of one direction (a luma, Cb or
 Cr block, the whole block for frame motion, one field half for field motion).
@@ -391,12 +391,15 @@ Each is tested on its own: it is inside the window when every source pixel of
 its 4x4 filter support lies in these strips and lines. Otherwise it is a far
 block.
 
-A window is moved only when a macroblock that uses that reference needs it. A
+A window is moved only when a macroblock that uses that reference needs it,
+even when all of that macroblock's blocks in the reference are far. Both
+windows are emptied at the first macroblock of a picture. A
 move to the next strip group replaces one strip. Any other move, a new row, the
 first macroblock of a picture or a change of ``window_above`` replaces all four.
 A strip's fetch request is issued only after every macroblock taken before the
 one that needs the move has finished its reads, so every fill beat is written
-as it arrives. A read of a strip waits until the strip's luma (for luma rows)
+as it arrives. A full reload requests strips q-1 to q+2 in that order, the
+forward window before the backward one. A read of a strip waits until the strip's luma (for luma rows)
 or the whole strip (for chroma rows) has landed.
 
 A far block is fetched a row at a time, one request a source row, in the order
@@ -599,7 +602,8 @@ Set s has base B = 0x10 + 0x20 s.
    * - B + 16
      - ``PICTURE_CONTROL``
      - bit 0 ``q_scale_type``, bits 2:1 ``intra_dc_precision``, bit 3
-       ``alternate_scan``, bits 13:8 ``window_above`` (even, 0 to 56)
+       ``alternate_scan``, bits 13:8 ``window_above`` (0 to 60 in steps
+       of 4, bits 9:8 ignored, so the chroma window starts on an even line)
    * - 0x50
      - ``CORE_STATUS``
      - bit 0 ``SEQUENCE_MISMATCH`` (sticky, write 1 to clear), bits 15:8

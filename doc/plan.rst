@@ -288,10 +288,13 @@ Residual to reconstruction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``vdec_idct4`` sends every block of every macroblock, uncoded ones as zeros,
-as columns: ``residual_valid``, ``residual_block[2:0]``,
-``residual_column[1:0]`` and ``residual_values[35:0]`` (rows 0 to 3 of the
-column, 9 bits each), with ``residual_ready`` from ``vdec_recon``. The DCT
-type travels with the descriptor.
+as columns of block pairs (Y0 and Y1, Y2 and Y3, Cb and Cr), so that both
+column units work on the first residual row together. A beat is
+``residual_valid``, ``residual_block[2:0]`` (the even block of the pair: 0, 2
+or 4), ``residual_column[1:0]`` and ``residual_values[71:0]``, rows 0 to 3 of
+the column of the even block in bits 35:0 and of the odd block in bits 71:36,
+9 bits each, with ``residual_ready`` from ``vdec_recon``. A macroblock is 12
+beats. The DCT type travels with the descriptor.
 
 Configuration
 ~~~~~~~~~~~~~

@@ -1,0 +1,10 @@
+`timescale 1ns/1ps
+
+package pll_dec_test_pkg;
+
+  // set by a testbench to model a loss of lock
+  /* verilator lint_off UNDRIVEN */
+  bit force_unlock;
+  /* verilator lint_on UNDRIVEN */
+
+endpackage

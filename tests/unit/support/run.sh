@@ -1,0 +1,17 @@
+#!/bin/sh
+# run from the project root; the kit's cell models supply the clock gate cell
+set -e
+
+build=${BUILD_DIR:-build/unit/support}
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+mkdir -p "$build"
+
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 2 \
+  --x-initial unique --x-assign unique \
+  --Mdir "$build/verilator" --top-module support_tb \
+  -f tests/unit/support/support.f -v "$cells"
+for seed in 1 2 3; do
+  "$build/verilator/Vsupport_tb" +verilator+seed+$seed +verilator+rand+reset+2
+done
+
+poppy sim -f tests/unit/support/support.f -v "$cells" --top support_tb --seed 1

@@ -14,4 +14,4 @@ for seed in 1 2 3; do
   "$build/verilator/Vsupport_tb" +verilator+seed+$seed +verilator+rand+reset+2
 done
 
-poppy sim -f tests/unit/support/support.f -v "$cells" --top support_tb --seed 1
+tools/fourstate_run tests/unit/support/support.f support_tb 1 "$cells"

@@ -1,0 +1,115 @@
+TOP := vdec
+comma := ,
+BUILD := build/$(TOP)
+LANES ?= 4
+THREADS ?= 4
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+
+.DEFAULT_GOAL := synth
+.PHONY: synth lib early bench equivalence place-check signoff ci force
+force:
+
+FLOW_NETLIST ?= $(BUILD)/synth/$(TOP).v
+
+include tools/tools.mk
+include flow/flow.mk
+
+# design files, the macros' own models left out of synthesis
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))[sys.argv[1]] or []))' $(1))
+RTL_FILES ?= $(filter-out macros/%,$(call design_list,files))
+RTL_INCLUDE ?= $(call design_list,inc)
+FUNC_SDC := constraints/func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+# libraries at SS: flops from LVT alone, logic from RVT and LVT, SLVT only if timing needs it
+SYNTH_VT ?= LVT RVT
+MAX_SLVT_SHARE := 0.25
+PLL_LIB_SS := macros/pll_dec/pll_dec_ss.lib
+SYNTH_LIBS := $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(foreach vt,$(SYNTH_VT), \
+    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(KIT_LIB)/fakeregfile_128x64.lib \
+  $(PLL_LIB_SS)
+
+# a stamp holds the sums of its inputs and is rewritten only when they change,
+# so a stage runs again only when the content of an input does
+# $(call stamp_rule,STAMP,INPUTS,SETTINGS)
+define stamp_rule
+$(1): force $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) || echo "missing input"; echo '$(3)'; } > $$@.new 2>&1
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# run-time copy of the SRAM view without its power groups, for sign-off power
+SRAM_LIB := $(BUILD)/lib/fakeregfile_128x64.lib
+$(eval $(call stamp_rule,$(BUILD)/lib/inputs.sha256,$(KIT_LIB)/fakeregfile_128x64.lib scripts/liberty_without_power.py,))
+$(SRAM_LIB): $(BUILD)/lib/inputs.sha256
+	python3 scripts/liberty_without_power.py $(KIT_LIB)/fakeregfile_128x64.lib $@
+lib: $(SRAM_LIB)
+
+# synthesis; another LANES goes into a folder of its own
+SYNTH_DIR := $(BUILD)/synth$(if $(filter-out 4,$(LANES)),-lanes$(LANES))
+SYNTH_SETTINGS := lanes=$(LANES) vt=$(SYNTH_VT) dont_use=$(SYNTH_DONT_USE)
+$(eval $(call stamp_rule,$(SYNTH_DIR)/inputs.sha256,design.json $(RTL_FILES) $(SDC_FILES) $(SYNTH_LIBS) tools/synth.tcl,$(SYNTH_SETTINGS)))
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL"; exit 1; }
+	$(call synth_recipe,$(SYNTH_DIR),$(LANES))
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# netlist of the placed design, for the equivalence check
+PLACED_DEF := $(FLOW_BUILD)/place/$(TOP).def
+PLACED_NETLIST := $(FLOW_BUILD)/place/$(TOP).v
+$(PLACED_NETLIST): $(PLACED_DEF) scripts/def_to_verilog.tcl
+	DEF_LEFS="$(FLOW_LEFS)" DEF_IN=$(PLACED_DEF) VERILOG_OUT=$@ \
+	  openroad -no_init -no_splash -exit scripts/def_to_verilog.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/netlist.log; exit 1; }
+
+# equivalence of the placed netlist with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_CLOCKS := pll_ref_clk ring_clk scan_clk
+EQUIV_LIBS = $(FLOW_LIBS)
+$(eval $(call stamp_rule,$(EQUIV_DIR)-inputs.sha256,design.json $(RTL_FILES) $(PLACED_NETLIST) $(EQUIV_LIBS) tools/tools.mk scripts/remove_output_port.py,lanes=$(LANES)))
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)-inputs.sha256 $(SYNTH_DIR)/$(TOP).v
+	$(call equiv_recipe,$(EQUIV_DIR),$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
+	touch $@
+equivalence: $(EQUIV_DIR)/passed
+
+# sign-off: constraints on the placed design, the testbench, and the whole run
+EARLY_INPUT ?= $(PLACED_DEF)
+early: $(EARLY_INPUT) $(SRAM_LIB)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT) --out build/signoff-early
+
+bench: $(SRAM_LIB)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench
+
+signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# placed macros and supplies, which the early sign-off run does not judge
+place-check: $(PLACED_DEF)
+	DEF_LEFS="$(FLOW_LEFS)" DEF_IN=$(PLACED_DEF) \
+	  openroad -no_init -no_splash -exit scripts/check_placed.tcl
+
+# what CI runs: each step on its own, then one line of totals
+CI_STEPS := bench synth place place-check floorplan-check equivalence early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee build/ci-summary.txt; \
+	test $$failed -eq 0

@@ -10,7 +10,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 
 .DEFAULT_GOAL := synth
-.PHONY: synth lib early bench equivalence place-check signoff ci force
+.PHONY: synth lib early bench equivalence place-check signoff ci reset-x force
 force:
 
 FLOW_NETLIST ?= $(BUILD)/synth/$(TOP).v
@@ -100,7 +100,7 @@ place-check: $(PLACED_DEF)
 	  openroad -no_init -no_splash -exit scripts/check_placed.tcl
 
 # what CI runs: each step on its own, then one line of totals
-CI_STEPS := bench synth place place-check floorplan-check equivalence early
+CI_STEPS := bench reset-x synth place place-check floorplan-check equivalence early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -113,3 +113,7 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed" | tee build/ci-summary.txt; \
 	test $$failed -eq 0
+
+# four-state reset check of the RTL
+reset-x:
+	tools/reset_x_run

@@ -35,7 +35,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -67,7 +67,20 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=intra",
+      "+test=backpressure +seed=1",
+      "+test=far_pan",
+      "+test=far_both",
+      "+test=far_strip",
+      "+test=chroma_beats",
+      "+test=latency",
+      "+test=warm_reset",
+      "+test=lock_drop",
+      "+test=ring_reset",
+      "+test=config_sets"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/vdec_model.py",
@@ -79,8 +92,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": null,

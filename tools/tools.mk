@@ -12,6 +12,9 @@ PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 # simulation
 SIM = poppy sim
 
+# gate-level simulation of a netlist with the kit's cell models, timing checks off
+NETLIST_SIM = poppy sim -nospecify --threads 2 --build-threads 2
+
 # synthesis
 # DFFHQx4 and DFFLQx4 have no scan twin, SDF and ICG cells are placed by scan
 # insertion and by the RTL, and the platform bars the *xp* and *x1p* sizes

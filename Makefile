@@ -17,6 +17,8 @@ FLOW_NETLIST ?= $(BUILD)/synth/$(TOP).v
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
+include views/views.mk
 
 # design files, the macros' own models left out of synthesis
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))[sys.argv[1]] or []))' $(1))
@@ -100,7 +102,7 @@ place-check: $(PLACED_DEF)
 	  openroad -no_init -no_splash -exit scripts/check_placed.tcl
 
 # what CI runs: each step on its own, then one line of totals
-CI_STEPS := bench reset-x synth place place-check floorplan-check equivalence early
+CI_STEPS := bench reset-x synth place place-check floorplan-check equivalence early checks-broken
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

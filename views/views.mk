@@ -1,0 +1,86 @@
+# hand-off views of the block, cut from the final database, or from the latest before it while
+# the final stage has not run
+VIEWS_DIR := $(FLOW_BUILD)/views
+VIEWS_CORNERS := ss tt ff
+VIEWS_STAGE ?= $(firstword $(foreach stage,final route cts place,$(if $(wildcard $(FLOW_BUILD)/$(stage)/vdec.odb),$(stage))) final)
+VIEWS_DB := $(FLOW_BUILD)/$(VIEWS_STAGE)/vdec.odb
+VIEWS_TREE := $(if $(filter place,$(VIEWS_STAGE)),0,1)
+views_libraries = $(shell python3 checks/kit.py libraries $(1))
+
+VIEWS_LEF := $(VIEWS_DIR)/vdec.lef
+VIEWS_NETLIST := $(VIEWS_DIR)/vdec.v
+VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/vdec_$(corner).lib)
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/vdec_$(corner).spef)
+VIEWS_SDC := $(addprefix $(VIEWS_DIR)/sdc/,func.sdc shift.sdc common.sdc)
+VIEWS_PLL := $(addprefix $(VIEWS_DIR)/pll_dec/,$(notdir $(wildcard $(addprefix macros/pll_dec/*.,lef lib sv))))
+VIEWS_GDS := $(if $(filter final,$(VIEWS_STAGE)),$(VIEWS_DIR)/vdec.gds)
+VIEWS_TIMING_SDC := $(VIEWS_DIR)/work/func_timing.sdc
+
+.PHONY: views views-source
+views: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_PLL) $(VIEWS_GDS) views-source
+	@cat $(VIEWS_DIR)/source.txt
+
+# what the views were cut from
+views-source:
+	@mkdir -p $(VIEWS_DIR)
+	@{ echo "views of $(VIEWS_DB)"; \
+	  if [ "$(VIEWS_STAGE)" != final ]; then \
+	    echo "the final stage has not run, so these come from the $(VIEWS_STAGE) stage and there is no GDS"; \
+	  fi; \
+	  if [ "$(VIEWS_STAGE)" = cts ] || [ "$(VIEWS_STAGE)" = place ]; then \
+	    echo "the design has no wires yet, so the SPEF and the timing models rest on global-route estimates"; \
+	  fi; } > $(VIEWS_DIR)/source.txt
+
+# abstract
+$(VIEWS_LEF): $(VIEWS_DB) views/abstract.tcl
+	@mkdir -p $(@D)
+	@echo "views: abstract of $(VIEWS_DB)"
+	@VIEWS_DB=$(VIEWS_DB) VIEWS_LEF=$@ $(PNR) views/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/abstract.log; rm -f $@; exit 1; }
+
+# netlist: the final one, else written from the database
+ifeq ($(VIEWS_STAGE),final)
+$(VIEWS_NETLIST): $(FLOW_BUILD)/final/vdec.v
+	@mkdir -p $(@D)
+	cp $< $@
+else
+$(VIEWS_NETLIST): $(VIEWS_DB) views/netlist.tcl
+	@mkdir -p $(@D)
+	@echo "views: netlist of $(VIEWS_DB)"
+	@VIEWS_DB=$(VIEWS_DB) VIEWS_NETLIST=$@ $(PNR) views/netlist.tcl > $(VIEWS_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/netlist.log; rm -f $@; exit 1; }
+endif
+
+# parasitics, one extraction written for each corner
+$(VIEWS_SPEF) &: $(VIEWS_DB) views/parasitics.tcl
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: parasitics of $(VIEWS_DB)"
+	@VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF="$(VIEWS_SPEF)" VIEWS_LIBS="$(call views_libraries,ss)" \
+	VIEWS_SETTINGS=flow/settings.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) views/parasitics.tcl > $(VIEWS_DIR)/parasitics.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/parasitics.log; rm -f $(VIEWS_SPEF); exit 1; }
+	@grep '^views:' $(VIEWS_DIR)/parasitics.log
+
+# timing models, each in a session with its own corner alone, from constraints without driving cells
+$(VIEWS_TIMING_SDC): constraints/func.sdc constraints/common.sdc views/timing_sdc.py
+	python3 views/timing_sdc.py constraints/func.sdc $@
+
+$(VIEWS_DIR)/vdec_%.lib: $(VIEWS_DIR)/vdec_%.spef $(VIEWS_TIMING_SDC) $(VIEWS_DB) views/timing_model.tcl
+	@echo "views: timing model at $*"
+	@VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_TIMING_SDC) VIEWS_TREE=$(VIEWS_TREE) \
+	VIEWS_CORNER=$* VIEWS_LIB=$@ VIEWS_LIBS="$(call views_libraries,$*)" \
+	  $(PNR) views/timing_model.tcl > $(VIEWS_DIR)/timing_model_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/timing_model_$*.log; rm -f $@; exit 1; }
+
+# constraints by mode, the PLL's views and the layout
+$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/pll_dec/%: macros/pll_dec/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/vdec.gds: $(FLOW_BUILD)/final/vdec.gds
+	@mkdir -p $(@D)
+	cp $< $@

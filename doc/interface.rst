@@ -667,7 +667,8 @@ The PLL reset pin is asserted by ``ring_rst_n`` low, by ``PLL_CONTROL`` and by
 ``scan_mode``. ``scan_mode`` selects ``scan_clk`` for the core and ring
 clocks. It may change only while ``rst_n`` and ``ring_rst_n`` are both low and
 ``scan_clk`` and ``ring_clk`` are low, because the clock selects are plain
-multiplexers. The PLL is then in reset and its output is stopped. In
+multiplexers. The PLL is then in reset and its output is stopped. While
+``scan_mode`` is high, ``ring_clk`` may run or stop and has no effect. In
 ``scan_mode`` the PLL's configuration pins hold their reset value.
 
 Ordering and shared resources

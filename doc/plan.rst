@@ -1078,7 +1078,9 @@ The ``FIGURE`` lines of the workload run become the sign-off goals
        ``LOCK_LOST`` and recovery
    * - ``ring_reset``
      - a cold reset in mid-traffic, ring access while the core is in reset,
-       a refused PLL configuration write, reprogramming and restart
+       a refused PLL configuration write, reprogramming and restart, and
+       ring accesses on ``scan_clk`` in ``scan_mode`` with ``ring_clk`` parked
+       high and the core held in reset
    * - ``config_sets``
      - pictures alternating between the configuration sets, writes to the idle
        set while the other is in flight, and a sequence mismatch

@@ -87,14 +87,18 @@ equivalence: $(EQUIV_DIR)/passed
 
 # sign-off: constraints on the placed design, the testbench, and the whole run
 EARLY_INPUT ?= $(PLACED_DEF)
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 early: $(EARLY_INPUT) $(SRAM_LIB)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT) --out build/signoff-early
+	$(SIGNOFF_RUN) --early $(EARLY_INPUT) --out build/signoff-early
 
+# the testbench and its mutants, on every landing
 bench: $(SRAM_LIB)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out build/signoff-bench
 
-signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# the whole sign-off on the final layout, then the project's own checks
+signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB) final
+	$(SIGNOFF_RUN) --out build/signoff/$(TOP); status=$$?; \
+	$(MAKE) --no-print-directory checks; exit $$(( status | $$? ))
 
 # placed macros and supplies, which the early sign-off run does not judge
 place-check: $(PLACED_DEF)

@@ -25,6 +25,10 @@ FLOW_LIBS ?= $(SYNTH_LIBS) $(FLOW_SLVT_LIBS)
 # the fast corner, read from the clock tree on for hold
 FLOW_FAST_LIBS ?= $(subst _SS_,_FF_,$(subst _ss.lib,_ff.lib,$(FLOW_LIBS)))
 FLOW_CORNER_STAGES := cts route final
+
+# the scan mode, timed from the routing on
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
+FLOW_MODE_STAGES := route final
 FLOW_THREADS_route := 8
 
 FLOW_STAGES := floorplan macros pins pdn scan place cts route final
@@ -77,6 +81,7 @@ $(FLOW_BUILD)/$(1)/vdec.odb $(FLOW_BUILD)/$(1)/vdec.def &: $(FLOW_BUILD)/$(1)/in
 	FLOW_THREADS=$(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUTPUT=$(FLOW_BUILD)/$(1) \
 	$(if $(FLOW_PREVIOUS_$(1)),FLOW_INPUT=$(FLOW_BUILD)/$(FLOW_PREVIOUS_$(1))/vdec.odb) \
 	$(if $(filter $(1),$(FLOW_CORNER_STAGES)),FLOW_FAST_LIBS="$$(FLOW_FAST_LIBS)") \
+	$(if $(filter $(1),$(FLOW_MODE_STAGES)),FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC)) \
 	$$(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1)/log.txt 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/$(1)/log.txt; rm -f $(FLOW_BUILD)/$(1)/vdec.odb; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(FLOW_BUILD)/$(1)/time.txt

@@ -9,15 +9,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[vars]
+build = "build/vdec"
+
 [files]
-synth = "build/vdec/synth/vdec.v"
-def = "build/vdec/place/vdec.def"
-gds = "build/vdec/final/vdec.gds"
+synth = "$build/synth/vdec.v"
+def = "$build/final/vdec.def"
+gds = "$build/final/vdec.gds"
 
 # the kit's two-port SRAM, its power given by macro_mw through a copy of its view without power groups
 [[macro]]
 name = "fakeregfile_128x64"
-lib = { typical = "build/vdec/lib/fakeregfile_128x64.lib" }
+lib = { typical = "$build/lib/fakeregfile_128x64.lib" }
 model = ["macros/fakeregfile_128x64/fakeregfile_128x64.sv"]
 
 [[macro]]

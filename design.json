@@ -5,6 +5,7 @@
     "rtl/vdec_sync.sv",
     "rtl/vdec_clock_gate.sv",
     "rtl/vdec_clock_mux.sv",
+    "rtl/vdec_reset_mux.sv",
     "rtl/vdec_pll.sv",
     "rtl/vdec_clkrst.sv",
     "rtl/vdec_ring.sv",

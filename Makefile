@@ -91,9 +91,9 @@ SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 early: $(EARLY_INPUT) $(SRAM_LIB)
 	$(SIGNOFF_RUN) --early $(EARLY_INPUT) --out build/signoff-early
 
-# the testbench and its mutants, on every landing
+# the testbench, its mutants and coverage, on every landing
 bench: $(SRAM_LIB)
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out build/signoff-bench
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
 # the whole sign-off on the final layout, then the project's own checks
 signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB) final

@@ -7,8 +7,7 @@ case that they worked through and showed to fail, with the fix now in the
 plan and the interface specification, or the reason for none. A finding is
 high when it breaks a function, a goal or a limit, and medium when it costs
 margin or counts a figure wrongly. A revised plan and the changes made while
-writing the specification were reviewed the same way. A row is planned until
-the test or run that covers it exists and passes.
+writing the specification were reviewed the same way. The status names the run in runs/ that shows it.
 
 First plan
 ----------
@@ -33,7 +32,7 @@ First plan
        bidirectional.
      - ``workload`` with field-motion P and B pictures (``mb_cycles``,
        ``bidir_mb_cycles``), sign-off goals
-     - planned
+     - passed in run 005 (bench)
    * - R2
      - Each window step costs 24 beats on the one fill port. Moving both
        windows in a B picture costs 48 beats a macroblock, over the 40-cycle
@@ -45,7 +44,7 @@ First plan
        row averages are held under 95.8 cycles.
      - ``workload`` against a fabric that returns one beat a cycle, printing
        the row averages
-     - planned
+     - passed in run 005 (bench)
    * - R3
      - A strip fill was requested before its slot was free, and a far-row
        request queued behind it. The strip's beats could not be written while
@@ -56,7 +55,7 @@ First plan
        it replaces, so every beat is written as it arrives.
      - ``far_pan`` with a fabric latency longer than a strip's lead time,
        under the watchdog
-     - planned
+     - passed in run 005 (bench)
    * - R4
      - Four consecutive chroma words of one line fall in two banks, so each
        chroma beat needed two write cycles.
@@ -65,7 +64,7 @@ First plan
        each of the four banks.
      - ``chroma_beats``, the SRAM wrapper's assertion of one write a bank a
        cycle
-     - planned
+     - passed in run 005 (bench)
    * - R5
      - With the header and coefficients offered together after idle, one row
        and one column unit gave the first residual row at cycle 25 and the
@@ -74,7 +73,7 @@ First plan
      - Y0 and Y1 are taken first, through two row and two column units side
        by side. The residual path is planned at 21 cycles.
      - ``latency`` and ``workload`` (``vector_latency``), sign-off goals
-     - planned
+     - passed in run 005 (bench, goals)
    * - R6
      - A warm reset with 20 fetches outstanding cleared the request queue,
        and the beats that followed were matched to new requests. A reset
@@ -88,7 +87,7 @@ First plan
        ``recon_first``. A lock loss sets an asynchronous sticky latch. Port
        valid and ready outputs are cleared by ``core_clk`` registers.
      - ``warm_reset``, ``lock_drop``, sign-off crossings and constrained
-     - planned
+     - bench passed in run 005; crossings failed there and passed in run 006 after the reset multiplexer fix
    * - R7
      - In a bidirectional macroblock with both blocks far, the forward rows
        came back first while the lanes took forward and backward rows in
@@ -98,7 +97,7 @@ First plan
        them.
      - ``far_both`` with 200 cycles of fabric latency, under a progress
        watchdog
-     - planned
+     - passed in run 005 (bench)
    * - R8
      - At 2 lanes the first prediction row takes 29 cycles, 45 bidirectional,
        over 24 and 32. From 5 to 7 lanes throughput does not improve.
@@ -107,7 +106,7 @@ First plan
        goals hold from 4 lanes, and the RTL accepts 4 and 8.
      - every bench run at ``LANES`` = 4, a synthesis and bench trial at
        ``LANES`` = 8 in runs/
-     - planned
+     - passed: run 001 and run 005
    * - R9
      - The PLL control flops were on the scan chains, so every shift cycle
        toggled the PLL's reset and configuration pins, and a ring reset
@@ -119,7 +118,7 @@ First plan
        been asserted for a ring cycle.
      - four-state reset check (``func``, 2,000 shift cycles, ``func``, with
        ``ring_rst_n`` high), ``ring_reset``
-     - planned
+     - passed (reset check and run 005 bench)
    * - R10
      - The first floorplan put 36,000 of 48,000 cells into a center 106 um
        wide, 83% before growth, while the channels between the SRAMs stayed
@@ -129,7 +128,7 @@ First plan
        block, utilization counted over every instance as the tools count it,
        and every region planned at 65% or less.
      - CI floorplan check of region densities after global placement
-     - planned
+     - passed (floorplan check on run 004)
    * - R11
      - The planned SRAM abstract of 21.6 x 24 um left its pins facing a
        neighbour's obstruction and wasted the center when rotated, while the
@@ -140,7 +139,7 @@ First plan
        own behavioural model.
      - CI floorplan check of orientation and pin sides, sign-off macros,
        global routing of the first layout in runs/
-     - planned
+     - passed (floorplan check, run 005 macros)
    * - R12
      - A gated flop at the west end was clocked about 405 ps after the PLL
        output, against 350, with a trunk of 250 ps.
@@ -150,7 +149,7 @@ First plan
        and the bypass multiplexer counted, about 280 ps.
      - the clock-tree trial at SS to the end SRAM pins and gated flops in
        runs/, sign-off clocks
-     - planned
+     - passed: 302.8 ps and 55.0 ps in run 004, run 005 clocks
    * - R13
      - The cells limit of 100,000 lets synthesis reach 150,000 cells, because
        the size check allows 1.5 times the setting.
@@ -160,7 +159,7 @@ First plan
        planned size stays 50,000, ``LANES`` is set to come nearest it, and the
        README reports the count.
      - first synthesis count in runs/, sign-off size
-     - planned
+     - passed: run 001, run 005 size
    * - R14
      - Sign-off adds the stated macro power to the Liberty's own, and the
        kit's SRAM view carries about 6 mW of clock energy at full clocking,
@@ -171,7 +170,7 @@ First plan
        once, about 62.8 mW for the macros.
      - sign-off power (``macro_power_mw`` near 62.8, 2.5 mW an SRAM in the
        instance table)
-     - planned
+     - passed: run 005 power
 
 Revised plan
 ------------
@@ -194,7 +193,7 @@ Revised plan
        notes state how the chip balances them.
      - sign-off sdc, clocks and slack in ``func`` and ``shift``, the bench
        measuring the core clock on ``clk_out_north``
-     - planned
+     - passed in run 005 (sdc, clocks, slack in both modes)
    * - R16
      - A glitch-free clock multiplexer switches only on edges of both clocks,
        and its enable flops power up at random. With the PLL stopped it could
@@ -204,7 +203,7 @@ Revised plan
        select, which changes only in reset with the clocks low.
      - four-state reset check through entry to and exit from scan mode,
        ``ring_reset``
-     - planned
+     - passed (reset check, run 005 bench)
    * - R17
      - A bidirectional macroblock with a far forward block issued its far-row
        requests before the strip that its backward block needed. The lanes
@@ -214,7 +213,7 @@ Revised plan
      - A macroblock's far-row requests are issued only after every strip
        request of that and earlier macroblocks.
      - ``far_strip``
-     - planned
+     - passed in run 005 (bench)
    * - R18
      - Filters, weights, quantizer settings and window height could only be
        changed while macroblocks of the previous picture were in flight, with
@@ -223,7 +222,7 @@ Revised plan
      - Two configuration sets, chosen per macroblock by a header bit, with
        ``SET_IN_FLIGHT`` counts so that software writes only the idle set.
      - ``config_sets``
-     - planned
+     - passed in run 005 (bench)
    * - R19
      - After a warm reset inside a macroblock, a header could be paired with
        another macroblock's coefficients, such as the header of macroblock
@@ -233,7 +232,7 @@ Revised plan
        only when the numbers match, and the stream that is behind loses whole
        macroblocks and sets ``SEQUENCE_MISMATCH``.
      - ``warm_reset``, ``config_sets``
-     - planned
+     - passed in run 005 (bench)
 
 Changes made with the specification
 -----------------------------------
@@ -256,7 +255,7 @@ Changes made with the specification
        sliding store of four rows for each direction. A field-motion
        macroblock takes 34 cycles.
      - ``workload`` (``mb_cycles`` on field motion)
-     - planned
+     - passed in run 005 (bench)
    * - R21
      - A Cb line and a Cr line of the same parity sit in the same banks, so
        a schedule that read both in one cycle needed two reads of one bank.
@@ -265,7 +264,7 @@ Changes made with the specification
        alternating. Chroma takes 14 cycles a reference in frame motion and 20
        in field motion.
      - ``workload``, every run's check of chroma beats against the model
-     - planned
+     - passed in run 005 (bench)
    * - R22
      - A window that moved by one word column a macroblock was filled with
        one word of four lines a beat. Those words lie in two banks, so each
@@ -276,7 +275,7 @@ Changes made with the specification
        the average stays 24 beats a macroblock.
      - ``workload`` and ``far_pan`` across strip groups, ``chroma_beats``,
        the SRAM wrapper's assertion
-     - planned
+     - passed in run 005 (bench)
    * - R23
      - Windows that moved with every macroblock fetched strips that nothing
        read, 48 beats a macroblock in a B picture even where one reference is
@@ -288,4 +287,4 @@ Changes made with the specification
        strips.
      - ``workload`` (fetch requests against the expected list), ``intra``
        (no fetch request)
-     - planned
+     - passed in run 005 (bench)

@@ -1029,6 +1029,18 @@ gates are ICG cells behind ``vdec_clock_gate`` with their test enable on
 ``scan_en``, so gated flops shift. ``scan_en`` gets a buffer tree. Until the
 chains are stitched, ``scan_out`` is tied low in the RTL.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4857e04, the last change that the sign-off runs
+called for (the reset bypass multiplexer of run 005). From here a change to
+the RTL or its tests is made as an ECO: the frozen RTL and scripts stay as
+they are, the change is a patch in eco/ that make applies to a copy, and it
+has its own sign-off configuration with the same limits. The outline and
+utilization of run 004 (406.8 x 81.3 um core, 52.1% at the floorplan) join the
+specification's limits at this point.
+
 Verification
 ------------
 

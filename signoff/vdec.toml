@@ -35,6 +35,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, so scan_out is tied low in the RTL"
 
+# scan outputs, first so that no other entry takes them
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "in functional mode scan_out shows the last flop of each chain, which nothing outside reads"
+
 # PLL lock
 [[crossing]]
 scheme = "other"
@@ -71,8 +79,22 @@ reason = "read data are loaded before the acknowledge rises and held until the r
 
 # resets
 [[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_clkrst.lock_lost_latch"]
+modes = ["func"]
+reason = "the PLL reset only blocks the lock-loss latch's asynchronous set, because lock falls in every reset of the PLL; the latch is read through a two-flop synchronizer"
+
+[[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_rst_n", "u_ring.pll_control", "u_clkrst.ring_stages", "u_pll.u_pll/lock"]
+from = ["u_clkrst.ring_stages"]
+to = ["u_clkrst.warm_stages"]
+modes = ["func"]
+reason = "the synchronized ring reset asserts the PLL reset, which sets the core's warm reset synchronizer at once; it is released on the third core clock edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "u_ring.pll_control", "u_pll.u_pll/lock"]
 modes = ["func"]
 reason = "each reset asserts its synchronizer at once and is released on the third edge of its clock; the PLL reset and a loss of lock hold the core reset"
 
@@ -98,9 +120,14 @@ scheme = "static"
 from = ["scan_mode"]
 reason = "scan_mode changes only while rst_n and ring_rst_n are low and scan_clk is low"
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "in functional mode scan_out shows the last flop of each chain, which nothing outside reads"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the ring and core clock trees; transparent while the clock is low, so shift has a half cycle of hold margin"
+
+[[allow]]
+what = "unread_input"
+names = ["coef_data[23]", "coef_data[24]", "coef_data[25]", "coef_data[26]", "coef_data[27]", "coef_data[28]", "coef_data[29]", "coef_data[30]", "coef_data[31]", "coef_data[55]", "coef_data[56]", "coef_data[57]", "coef_data[58]", "coef_data[59]", "coef_data[60]", "coef_data[61]", "coef_data[62]"]
+reason = "reserved bits of a token beat, zero and ignored by the interface specification, section Coefficient stream"

@@ -1,0 +1,78 @@
+Runs
+====
+
+Every run that decided something, with its record. Slack is at SS unless
+stated, hold at the worst corner, area is the standard-cell area without
+fill. Figures from the flow's own timing are marked (flow); the sign-off
+command's are marked (sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - 001 first synthesis (LANES 4 and 8)
+     - 1028477
+     - synthesis
+     - -145 ps (estimate)
+     -
+     -
+     -
+     -
+     - 8,632 um2
+   * - 002 first placement
+     - 1028477
+     - placement
+     - -197.1 ps (flow)
+     - -37.4 ns
+     - -2.8 ps
+     - none (hard)
+     -
+     - 10,039 um2
+   * - 003 clock-tree trial
+     - 1028477
+     - clock tree (trial)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 004 first routed layout
+     - e0e9460, flow 176b8e3
+     - GDS
+     - +21.3 ps (flow)
+     - 0
+     - +13.7 ps (FF)
+     - 505 tracks, no edge short
+     - 23 router markers
+     - 11,554 um2
+   * - 005 first whole sign-off
+     - e0e9460, flow 176b8e3
+     - sign-off (SIGNOFF FAIL)
+     - +28.9 ps (sign-off)
+     - 0
+     - +12.5 ps (FF)
+     - 505 tracks, no edge short
+     - 23 router markers, DRC deck clean
+     - 11,395 um2
+   * - 006 reset multiplexer and port buffer
+     - 4857e04, flow e4f2d4b
+     - GDS, partial sign-off
+     - +31.3 ps (flow)
+     - 0
+     - +12.9 ps (FF)
+     -
+     - 23 router markers
+     -
+
+Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
+trial, run 004 first routed layout, run 005 first whole sign-off, run 006
+reset multiplexer and port buffer.

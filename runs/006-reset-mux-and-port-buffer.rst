@@ -43,3 +43,11 @@ between the registers and asked for the resets to be named. The same check
 on the placed netlist had proved it equivalent in about a minute, and the
 sign-off command's own equiv and rtl checks passed on the routed netlist of
 run 005. The routed check stays open.
+
+The mutant draw on this RTL (the CI bench step) still passes its bars, and
+names one new survivor: ``u_clkrst.u_cold_reset_mux.select`` stuck at 0 at
+the core reset multiplexer's inverter, which would take the core reset from
+its synchronizer instead of ``rst_n`` in scan mode. No run releases
+``rst_n`` in scan mode while the PLL is held in reset, which would tell the
+two apart. That run is the next test to write, with the far block left of
+the picture edge that survivor ``far_start_high_next[4]`` asks for.

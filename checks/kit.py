@@ -12,7 +12,7 @@ NLDM = PLATFORM / "lib" / "NLDM"
 CORNERS = ("ss", "tt", "ff")
 THRESHOLDS = ("LVT", "RVT", "SLVT")
 
-# issue of each group of the kit's cell views, as synthesis reads them
+# release of each group of the kit's cell views, as synthesis reads them
 CELL_GROUPS = {"AO": "211120", "OA": "211120", "SIMPLE": "211120", "INVBUF": "220122", "SEQ": "220123"}
 
 SRAM = "fakeregfile_128x64"
@@ -25,9 +25,9 @@ def libraries(corner):
         raise ValueError(f"unknown corner {corner}, expected one of {', '.join(CORNERS)}")
     paths = []
     for threshold in THRESHOLDS:
-        for group, issue in CELL_GROUPS.items():
+        for group, release in CELL_GROUPS.items():
             suffix = ".lib" if group == "SEQ" else ".lib.gz"
-            paths.append(NLDM / f"asap7sc7p5t_{group}_{threshold}_{corner.upper()}_nldm_{issue}{suffix}")
+            paths.append(NLDM / f"asap7sc7p5t_{group}_{threshold}_{corner.upper()}_nldm_{release}{suffix}")
     # the SRAM has a typical view only, which the constraints derate at every corner
     paths.append(NLDM / f"{SRAM}.lib")
     paths.append(ROOT / "macros" / PLL / f"{PLL}_{corner}.lib")

@@ -168,7 +168,7 @@ module support_tb;
     out_frame_before <= out_frame;
   end
 
-  // frame helpers
+  // frame tasks
   task automatic send_bytes(input logic [7:0] bytes [], input int count);
     for (int index = 0; index < count; index++) begin
       @(negedge ring_clk);

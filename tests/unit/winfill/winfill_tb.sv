@@ -675,7 +675,7 @@ module winfill_tb;
     reset_cycles <= core_reset ? reset_cycles + 1 : (reset_cycles != 0 && !core_reset ? -1 : 0);
   end
 
-  // helpers for the scenarios
+  // scenario tasks
   int vector_zero [2][2][2];
   bit select_zero [2][2];
 

@@ -30,8 +30,10 @@ refused = status=$$?; \
   fi
 BROKEN_DIR := $(CHECKS_DIR)/broken
 
-.PHONY: checks-broken scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken
-checks-broken: scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken
+.PHONY: checks-broken scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken \
+  abstract-broken
+checks-broken: scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken \
+  abstract-broken
 
 scan-shift-broken:
 	@mkdir -p $(BROKEN_DIR)
@@ -62,3 +64,9 @@ gate-copies-broken:
 	@checks/gate_copies --golden $(CHECK_CASES)/gate_copies/placed.v --candidate $(CHECK_CASES)/gate_copies/routed.v \
 	  > $(BROKEN_DIR)/gate_copies.log 2>&1; \
 	  $(call refused,$(BROKEN_DIR)/gate_copies.log,^FAIL u_gate.u_icg clocks scan_lockup_0_0 ,a copied gate that clocks a lockup latch)
+
+abstract-broken:
+	@mkdir -p $(BROKEN_DIR)
+	@python3 views/abstract_lef.py $(CHECK_CASES)/abstract/north_pin_south.lef $(BROKEN_DIR)/abstract.lef \
+	  > $(BROKEN_DIR)/abstract.log 2>&1; \
+	  $(call refused,$(BROKEN_DIR)/abstract.log,^FAIL abstract: coef_valid belongs on the north edge,a north port on the south edge)

@@ -31,12 +31,16 @@ views-source:
 	    echo "the design has no wires yet, so the SPEF and the timing models rest on global-route estimates"; \
 	  fi; } > $(VIEWS_DIR)/source.txt
 
-# abstract
-$(VIEWS_LEF): $(VIEWS_DB) views/abstract.tcl
+# abstract, with the whole block obstructed on M1 to M8 and the supplies on M9
+VIEWS_RAW_LEF := $(VIEWS_DIR)/work/vdec_layout.lef
+$(VIEWS_RAW_LEF): $(VIEWS_DB) views/abstract.tcl
 	@mkdir -p $(@D)
 	@echo "views: abstract of $(VIEWS_DB)"
 	@VIEWS_DB=$(VIEWS_DB) VIEWS_LEF=$@ $(PNR) views/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/abstract.log; rm -f $@; exit 1; }
+
+$(VIEWS_LEF): $(VIEWS_RAW_LEF) views/abstract_lef.py flow/settings.tcl
+	@python3 views/abstract_lef.py $< $@
 
 # netlist: the final one, else written from the database
 ifeq ($(VIEWS_STAGE),final)

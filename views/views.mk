@@ -11,7 +11,8 @@ VIEWS_LEF := $(VIEWS_DIR)/vdec.lef
 VIEWS_NETLIST := $(VIEWS_DIR)/vdec.v
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/vdec_$(corner).lib)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/vdec_$(corner).spef)
-VIEWS_SDC := $(addprefix $(VIEWS_DIR)/sdc/,func.sdc shift.sdc common.sdc)
+VIEWS_SDC := $(addprefix $(VIEWS_DIR)/sdc/,func.sdc shift.sdc) \
+  $(addprefix $(VIEWS_DIR)/sdc/source/,func.sdc shift.sdc common.sdc)
 VIEWS_PLL := $(addprefix $(VIEWS_DIR)/pll_dec/,$(notdir $(wildcard $(addprefix macros/pll_dec/*.,lef lib sv))))
 VIEWS_GDS := $(if $(filter final,$(VIEWS_STAGE)),$(VIEWS_DIR)/vdec.gds)
 VIEWS_TIMING_SDC := $(VIEWS_DIR)/work/func_timing.sdc
@@ -76,10 +77,21 @@ $(VIEWS_DIR)/vdec_%.lib: $(VIEWS_DIR)/vdec_%.spef $(VIEWS_TIMING_SDC) $(VIEWS_DB
 	  $(PNR) views/timing_model.tcl > $(VIEWS_DIR)/timing_model_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/timing_model_$*.log; rm -f $@; exit 1; }
 
-# constraints by mode, the PLL's views and the layout
-$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
+# constraints by mode, written out on the final layout with every reference pin resolved, and as
+# written with their reasons
+$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_DIR)/vdec_ss.spef $(VIEWS_DB) views/mode_sdc.tcl
+	@mkdir -p $(@D)
+	@echo "views: constraints of mode $*"
+	@VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_DIR)/vdec_ss.spef VIEWS_SDC=$< VIEWS_OUT=$@ \
+	VIEWS_LIBS="$(call views_libraries,ss)" \
+	  $(PNR) views/mode_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/sdc_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/sdc/source/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# the PLL's views and the layout
 
 $(VIEWS_DIR)/pll_dec/%: macros/pll_dec/%
 	@mkdir -p $(@D)

@@ -30,8 +30,10 @@ refused = status=$$?; \
   fi
 BROKEN_DIR := $(CHECKS_DIR)/broken
 
-.PHONY: checks-broken scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken
-checks-broken: scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken
+.PHONY: checks-broken scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken \
+  scan-chains-broken
+checks-broken: scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken \
+  scan-chains-broken
 
 scan-shift-broken:
 	@mkdir -p $(BROKEN_DIR)
@@ -62,3 +64,11 @@ gate-copies-broken:
 	@checks/gate_copies --golden $(CHECK_CASES)/gate_copies/placed.v --candidate $(CHECK_CASES)/gate_copies/routed.v \
 	  > $(BROKEN_DIR)/gate_copies.log 2>&1; \
 	  $(call refused,$(BROKEN_DIR)/gate_copies.log,^FAIL u_gate.u_icg clocks scan_lockup_0_0 ,a copied gate that clocks a lockup latch)
+
+scan-chains-broken:
+	@mkdir -p $(BROKEN_DIR)/scan_chains
+	@python3 views/scan_chains.py --chains $(CHECK_CASES)/scan_chains/stale_name.json \
+	  --netlist $(CHECK_CASES)/scan_chains/chains.v --sdc constraints/shift.sdc \
+	  --rst $(BROKEN_DIR)/scan_chains/scan_chains.rst --json $(BROKEN_DIR)/scan_chains/scan_chains.json \
+	  > $(BROKEN_DIR)/scan_chains.log 2>&1; \
+	  $(call refused,$(BROKEN_DIR)/scan_chains.log,^FAIL chain 1: flop_1_9 is not in the netlist,a chain that names a flop the netlist lacks)

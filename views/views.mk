@@ -15,9 +15,11 @@ VIEWS_SDC := $(addprefix $(VIEWS_DIR)/sdc/,func.sdc shift.sdc common.sdc)
 VIEWS_PLL := $(addprefix $(VIEWS_DIR)/pll_dec/,$(notdir $(wildcard $(addprefix macros/pll_dec/*.,lef lib sv))))
 VIEWS_GDS := $(if $(filter final,$(VIEWS_STAGE)),$(VIEWS_DIR)/vdec.gds)
 VIEWS_TIMING_SDC := $(VIEWS_DIR)/work/func_timing.sdc
+VIEWS_SCAN := $(VIEWS_DIR)/scan_chains.rst $(VIEWS_DIR)/scan_chains.json
 
 .PHONY: views views-source
-views: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_PLL) $(VIEWS_GDS) views-source
+views: $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_PLL) $(VIEWS_GDS) $(VIEWS_SCAN) \
+  views-source
 	@cat $(VIEWS_DIR)/source.txt
 
 # what the views were cut from
@@ -84,3 +86,10 @@ $(VIEWS_DIR)/pll_dec/%: macros/pll_dec/%
 $(VIEWS_DIR)/vdec.gds: $(FLOW_BUILD)/final/vdec.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# scan chains for the test team, checked against the hand-off netlist
+$(VIEWS_SCAN) &: $(FLOW_BUILD)/place/scan_chains.json $(VIEWS_NETLIST) constraints/shift.sdc views/scan_chains.py \
+  checks/netlist.py checks/outcome.py
+	@mkdir -p $(VIEWS_DIR)
+	@python3 views/scan_chains.py --chains $(FLOW_BUILD)/place/scan_chains.json --netlist $(VIEWS_NETLIST) \
+	  --sdc constraints/shift.sdc --rst $(VIEWS_DIR)/scan_chains.rst --json $(VIEWS_DIR)/scan_chains.json

@@ -188,15 +188,108 @@ number, which restarts at 0. The memory fabric must be reset with it and drop
 every request that it has not answered. The block restarts only after the PLL
 is programmed and locks again, as in Power-up.
 
-Scan mode
-~~~~~~~~~
+Scan
+----
 
-``scan_mode`` may change only while ``rst_n`` and ``ring_rst_n`` are both low
-and ``scan_clk`` and ``ring_clk`` are low. The clock selects are plain
-multiplexers, and the ring reset has stopped the PLL, so no multiplexer input
-then toggles. ``scan_en`` selects shift for the 8 chains from ``scan_in`` to
-``scan_out`` and opens every clock gate. On leaving scan mode the block starts
-again from Power-up.
+The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
+13,044 scan flops and 4 lockup latches. The chains are stitched by placement,
+and a lockup latch is placed where a chain passes between the core and ring
+clock trees. In ``scan_mode`` both trees carry ``scan_clk``. ASAP7's scan flop
+has only an inverting output, so the chains of 1,631 flops show the complement
+of what was shifted in.
+
+The table comes from the scan hand-off file (Scan chains of vdec, section
+Chains) of the signed-off layout of run 012. ``make views`` writes that file
+with the other views, together with each chain's first and last flop, the full
+flop order and the flops that no chain reaches. The release run will refresh
+the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - clock trees, by flop position
+     - lockup latch
+     - ``scan_out``
+   * - 0
+     - 1,630
+     - core 1 to 1630
+     - none
+     - true
+   * - 1
+     - 1,631
+     - core 1 to 1583, ring 1584 to 1631
+     - ``scan_lockup_1_0``
+     - complement
+   * - 2
+     - 1,630
+     - core 1 to 1550, ring 1551 to 1630
+     - ``scan_lockup_2_1``
+     - true
+   * - 3
+     - 1,631
+     - core 1 to 1580, ring 1581 to 1631
+     - ``scan_lockup_3_2``
+     - complement
+   * - 4
+     - 1,630
+     - core 1 to 1613, ring 1614 to 1630
+     - ``scan_lockup_4_3``
+     - true
+   * - 5
+     - 1,631
+     - core 1 to 1631
+     - none
+     - complement
+   * - 6
+     - 1,630
+     - core 1 to 1630
+     - none
+     - true
+   * - 7
+     - 1,631
+     - core 1 to 1631
+     - none
+     - complement
+
+Flop 1 takes ``scan_in``. The lockup latches take no flop position and add no
+shift cycle. A full load or unload takes 1,631 shift cycles, and the chains of
+1,630 flops take one padding bit first.
+
+Shift protocol
+~~~~~~~~~~~~~~
+
+#. Hold ``rst_n`` and ``ring_rst_n`` low, and ``scan_clk``, ``ring_clk`` and
+   ``scan_en`` low.
+#. Raise ``scan_mode``. Both clock multiplexers select ``scan_clk``, the PLL
+   is held in reset with its configuration pins at their reset value, and the
+   reset synchronizers are bypassed.
+#. Raise ``rst_n`` and ``ring_rst_n`` if the capture cycles are to run the
+   logic out of reset. In ``scan_mode`` they act on the next ``scan_clk``
+   edge.
+#. Raise ``scan_en``. Every clock gate opens, and every scan flop takes its
+   scan input whatever its synchronous reset.
+#. Shift with ``scan_clk`` at up to 100 MHz. The flops take ``scan_in`` on the
+   rising edge, and ``scan_out`` changes after it.
+#. For capture, lower ``scan_en``, give the capture edges on ``scan_clk``,
+   and raise ``scan_en`` again for the next shift.
+#. To leave scan, lower ``scan_en``, hold ``scan_clk`` and ``ring_clk`` low,
+   pull ``rst_n`` and ``ring_rst_n`` low, and lower ``scan_mode``.
+#. Start the block again from Power-up.
+
+The chip must hold the following:
+
+* ``scan_mode`` changes only while ``rst_n`` and ``ring_rst_n`` are both low
+  and ``scan_clk`` and ``ring_clk`` are low. The clock selects are plain
+  multiplexers, and the ring reset has stopped the PLL, so no multiplexer
+  input then toggles.
+* In functional operation ``scan_mode``, ``scan_en``, ``scan_clk`` and
+  ``scan_in`` are held low, as the functional constraints assume.
+* While ``scan_mode`` is high, every output that comes from a register carries
+  chain data, even with both resets low, and both clock outputs carry
+  ``scan_clk``. The parser cluster and the memory fabric must be held in reset
+  or must ignore the block's ports until it has started again from Power-up.
 
 Power
 -----

@@ -64,8 +64,9 @@ class Tracer:
             net = self.module.connections[instance].get("A")
         return None, net, inversions
 
-    # the root of a clock net, through buffers, inverters and clock gates
+    # the root of a clock net, through buffers, inverters and clock gates, and the gates passed
     def clock(self, net):
+        gates = 0
         while net in self.driver:
             instance, pin = self.driver[net]
             cell = self.module.instances[instance]
@@ -73,9 +74,10 @@ class Tracer:
                 net = self.module.connections[instance].get("A")
             elif cell.startswith("ICG"):
                 net = self.module.connections[instance].get("CLK")
+                gates += 1
             else:
-                return f"{instance}/{pin}"
-        return net
+                return f"{instance}/{pin}", gates
+        return net, gates
 
 
 def read_json(path, outcome):
@@ -170,7 +172,10 @@ def check_chain(entry, module, tracer, outcome):
             outcome.fail(f"{label}: {inversions} inverters lie ahead of {instance}, which the chains file does not show")
             return None
         inverters += inversions
-        root = tracer.clock(pins.get("CLK"))
+        root, gates = tracer.clock(pins.get("CLK"))
+        if kind == "lockup" and gates:
+            outcome.fail(f"{label}: lockup latch {instance} is clocked through a clock gate")
+            return None
         if root != element["clock"]:
             outcome.fail(f"{label}: {instance} is clocked from {root}, the chains file says {element['clock']}")
             return None

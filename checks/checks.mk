@@ -31,9 +31,9 @@ refused = status=$$?; \
 BROKEN_DIR := $(CHECKS_DIR)/broken
 
 .PHONY: checks-broken scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken \
-  abstract-broken
+  abstract-broken scan-chains-broken
 checks-broken: scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken \
-  abstract-broken
+  abstract-broken scan-chains-broken
 
 scan-shift-broken:
 	@mkdir -p $(BROKEN_DIR)
@@ -70,3 +70,11 @@ abstract-broken:
 	@python3 views/abstract_lef.py $(CHECK_CASES)/abstract/north_pin_south.lef $(BROKEN_DIR)/abstract.lef \
 	  > $(BROKEN_DIR)/abstract.log 2>&1; \
 	  $(call refused,$(BROKEN_DIR)/abstract.log,^FAIL abstract: coef_valid belongs on the north edge,a north port on the south edge)
+
+scan-chains-broken:
+	@mkdir -p $(BROKEN_DIR)/scan_chains
+	@python3 views/scan_chains.py --chains $(CHECK_CASES)/scan_chains/stale_name.json \
+	  --netlist $(CHECK_CASES)/scan_chains/chains.v --sdc constraints/shift.sdc \
+	  --rst $(BROKEN_DIR)/scan_chains/scan_chains.rst --json $(BROKEN_DIR)/scan_chains/scan_chains.json \
+	  > $(BROKEN_DIR)/scan_chains.log 2>&1; \
+	  $(call refused,$(BROKEN_DIR)/scan_chains.log,^FAIL chain 1: flop_1_9 is not in the netlist,a chain that names a flop the netlist lacks)

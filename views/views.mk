@@ -65,12 +65,27 @@ $(VIEWS_SPEF) &: $(VIEWS_DB) views/parasitics.tcl
 $(VIEWS_TIMING_SDC): constraints/func.sdc constraints/common.sdc views/timing_sdc.py
 	python3 views/timing_sdc.py constraints/func.sdc $@
 
-$(VIEWS_DIR)/vdec_%.lib: $(VIEWS_DIR)/vdec_%.spef $(VIEWS_TIMING_SDC) $(VIEWS_DB) views/timing_model.tcl
+$(VIEWS_DIR)/work/vdec_%.lib: $(VIEWS_DIR)/vdec_%.spef $(VIEWS_TIMING_SDC) $(VIEWS_DB) views/timing_model.tcl
 	@echo "views: timing model at $*"
 	@VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_TIMING_SDC) VIEWS_TREE=$(VIEWS_TREE) \
 	VIEWS_CORNER=$* VIEWS_LIB=$@ VIEWS_LIBS="$(call views_libraries,$*)" \
 	  $(PNR) views/timing_model.tcl > $(VIEWS_DIR)/timing_model_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/timing_model_$*.log; rm -f $@; exit 1; }
+
+# the core clock starts inside the block, so the model above has no arcs for the north and south
+# ports; they are measured against the forwarded clock pins in a session of their own
+$(VIEWS_DIR)/work/port_timing_%.tsv: $(VIEWS_DIR)/vdec_%.spef $(VIEWS_TIMING_SDC) $(VIEWS_DB) views/port_timing.tcl
+	@echo "views: port timing at $*"
+	@VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_TIMING_SDC) VIEWS_TREE=$(VIEWS_TREE) \
+	VIEWS_CORNER=$* VIEWS_PORT_TIMING=$@ VIEWS_LIBS="$(call views_libraries,$*)" \
+	  $(PNR) views/port_timing.tcl > $(VIEWS_DIR)/port_timing_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/port_timing_$*.log; rm -f $@; exit 1; }
+
+VIEWS_MODEL_PARTS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/work/vdec_$(corner).lib $(VIEWS_DIR)/work/port_timing_$(corner).tsv)
+.SECONDARY: $(VIEWS_MODEL_PARTS)
+VIEWS_SOURCE := $(if $(filter final,$(VIEWS_STAGE)),final layout,$(VIEWS_STAGE) stage)
+$(VIEWS_DIR)/vdec_%.lib: $(VIEWS_DIR)/work/vdec_%.lib $(VIEWS_DIR)/work/port_timing_%.tsv views/forwarded_arcs.py
+	python3 views/forwarded_arcs.py $(word 1,$^) $(word 2,$^) $@ --corner $* --source "$(VIEWS_SOURCE)"
 
 # constraints by mode, the PLL's views and the layout
 $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc

@@ -87,6 +87,31 @@ VIEWS_SOURCE := $(if $(filter final,$(VIEWS_STAGE)),final layout,$(VIEWS_STAGE) 
 $(VIEWS_DIR)/vdec_%.lib: $(VIEWS_DIR)/work/vdec_%.lib $(VIEWS_DIR)/work/port_timing_%.tsv views/forwarded_arcs.py
 	python3 views/forwarded_arcs.py $(word 1,$^) $(word 2,$^) $@ --corner $* --source "$(VIEWS_SOURCE)"
 
+# the models in a small top, each corner in a session of its own, in the router's timer and in
+# OpenSTA, and once with the model as the layout writes it, without the arcs of the forwarded
+# clocks, which must fail
+MODEL_TOP := tests/cases/views/vdec_top.v
+MODEL_TIMERS := router opensta
+model_timer = $(if $(filter router,$(1)),$(PNR),sta -no_splash -exit)
+.PHONY: views-model-check views-model-check-broken
+views-model-check: $(VIEWS_LIBERTY)
+	@$(foreach corner,$(VIEWS_CORNERS),$(foreach timer,$(MODEL_TIMERS), \
+	  log=$(VIEWS_DIR)/work/model_check_$(corner)_$(timer).log; \
+	  echo "views: model check of $(VIEWS_DIR)/vdec_$(corner).lib in the $(timer) timer"; \
+	  MODEL_LIB=$(VIEWS_DIR)/vdec_$(corner).lib MODEL_TOP=$(MODEL_TOP) $(call model_timer,$(timer)) views/model_check.tcl \
+	    > $$log 2>&1; status=$$?; grep '^model_check:' $$log; \
+	  test $$status -eq 0 || { tail -5 $$log; exit 1; };))
+
+views-model-check-broken: $(VIEWS_DIR)/work/vdec_ss.lib
+	@$(foreach timer,$(MODEL_TIMERS), \
+	  log=$(VIEWS_DIR)/work/model_check_broken_$(timer).log; \
+	  echo "views: model check of $<, which has no arcs of the forwarded clocks, in the $(timer) timer"; \
+	  MODEL_LIB=$< MODEL_TOP=$(MODEL_TOP) $(call model_timer,$(timer)) views/model_check.tcl > $$log 2>&1; \
+	  status=$$?; grep '^model_check:' $$log; \
+	  test $$status -ne 0 || { echo "the model check passed a model without the arcs"; exit 1; }; \
+	  grep -q 'is not timed against' $$log || { echo "the model check failed for another reason"; tail -5 $$log; exit 1; };)
+	@echo "the model check refused the model without the arcs, as it must"
+
 # constraints by mode, the PLL's views and the layout
 $(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)

@@ -23,8 +23,8 @@ set interfaces {
 }
 
 set rows {}
-proc row {object figure value {related ""} {through ""}} {
-    lappend ::rows [list $object $figure $value $related $through]
+proc row {object figure value {related ""} {register ""}} {
+    lappend ::rows [list $object $figure $value $related $register]
 }
 
 proc ps {seconds} {
@@ -83,11 +83,12 @@ proc worst_path {direction edge delay port} {
         set option -${edge}_to
     }
     with_output_to_variable text {report_checks $option $port -path_delay $delay -format json -digits 6}
-    if {[regexp {"checks": \[\s*\]} $text] || ![regexp {"type": "(check|output_delay)"} $text]} {
+    set paths [regexp -all {"type":} $text]
+    if {!$paths} {
         return ""
     }
-    if {[regexp -all {"type":} $text] != 1} {
-        fail "more than one path in the report of [get_full_name $port]:\n$text"
+    if {$paths != 1 || ![regexp {"type": "(check|output_delay)"} $text]} {
+        fail "expected one check or output delay in the report of [get_full_name $port]:\n$text"
     }
     return $text
 }
@@ -164,7 +165,8 @@ foreach {clock_pin interface} $interfaces {
         }
     }
 
-    # mean clock arrival at the port registers, midway between early and late
+    # mean clock arrival at the port registers, midway between early and late. Clock gates have
+    # no register clock pin and are left out.
     set total 0.0
     set count 0
     foreach name [lsort -unique $registers] {

@@ -72,12 +72,52 @@ $(VIEWS_SPEF) &: $(VIEWS_DB) views/parasitics.tcl
 $(VIEWS_TIMING_SDC): constraints/func.sdc constraints/common.sdc views/timing_sdc.py
 	python3 views/timing_sdc.py constraints/func.sdc $@
 
-$(VIEWS_DIR)/vdec_%.lib: $(VIEWS_DIR)/vdec_%.spef $(VIEWS_TIMING_SDC) $(VIEWS_DB) views/timing_model.tcl
+$(VIEWS_DIR)/work/vdec_%.lib: $(VIEWS_DIR)/vdec_%.spef $(VIEWS_TIMING_SDC) $(VIEWS_DB) views/timing_model.tcl
 	@echo "views: timing model at $*"
 	@VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_TIMING_SDC) VIEWS_TREE=$(VIEWS_TREE) \
 	VIEWS_CORNER=$* VIEWS_LIB=$@ VIEWS_LIBS="$(call views_libraries,$*)" \
 	  $(PNR) views/timing_model.tcl > $(VIEWS_DIR)/timing_model_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/timing_model_$*.log; rm -f $@; exit 1; }
+
+# the core clock starts inside the block, so the model above has no arcs for the north and south
+# ports; they are measured against the forwarded clock pins in a session of their own
+$(VIEWS_DIR)/work/port_timing_%.tsv: $(VIEWS_DIR)/vdec_%.spef $(VIEWS_TIMING_SDC) $(VIEWS_DB) views/port_timing.tcl
+	@echo "views: port timing at $*"
+	@VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_TIMING_SDC) VIEWS_TREE=$(VIEWS_TREE) \
+	VIEWS_CORNER=$* VIEWS_PORT_TIMING=$@ VIEWS_LIBS="$(call views_libraries,$*)" \
+	  $(PNR) views/port_timing.tcl > $(VIEWS_DIR)/port_timing_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/port_timing_$*.log; rm -f $@; exit 1; }
+
+VIEWS_MODEL_PARTS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/work/vdec_$(corner).lib $(VIEWS_DIR)/work/port_timing_$(corner).tsv)
+.SECONDARY: $(VIEWS_MODEL_PARTS)
+VIEWS_SOURCE := $(if $(filter final,$(VIEWS_STAGE)),final layout,$(VIEWS_STAGE) stage)
+$(VIEWS_DIR)/vdec_%.lib: $(VIEWS_DIR)/work/vdec_%.lib $(VIEWS_DIR)/work/port_timing_%.tsv views/forwarded_arcs.py
+	python3 views/forwarded_arcs.py $(word 1,$^) $(word 2,$^) $@ --corner $* --source "$(VIEWS_SOURCE)"
+
+# the models in a small top, each corner in a session of its own, in the router's timer and in
+# OpenSTA, and once with the model as the layout writes it, without the arcs of the forwarded
+# clocks, which must fail
+MODEL_TOP := tests/cases/views/vdec_top.v
+MODEL_TIMERS := router opensta
+model_timer = $(if $(filter router,$(1)),$(PNR),sta -no_splash -exit)
+.PHONY: views-model-check views-model-check-broken
+views-model-check: $(VIEWS_LIBERTY)
+	@$(foreach corner,$(VIEWS_CORNERS),$(foreach timer,$(MODEL_TIMERS), \
+	  log=$(VIEWS_DIR)/work/model_check_$(corner)_$(timer).log; \
+	  echo "views: model check of $(VIEWS_DIR)/vdec_$(corner).lib in the $(timer) timer"; \
+	  MODEL_LIB=$(VIEWS_DIR)/vdec_$(corner).lib MODEL_TOP=$(MODEL_TOP) $(call model_timer,$(timer)) views/model_check.tcl \
+	    > $$log 2>&1; status=$$?; grep '^model_check:' $$log; \
+	  test $$status -eq 0 || { tail -5 $$log; exit 1; };))
+
+views-model-check-broken: $(VIEWS_DIR)/work/vdec_ss.lib
+	@$(foreach timer,$(MODEL_TIMERS), \
+	  log=$(VIEWS_DIR)/work/model_check_broken_$(timer).log; \
+	  echo "views: model check of $<, which has no arcs of the forwarded clocks, in the $(timer) timer"; \
+	  MODEL_LIB=$< MODEL_TOP=$(MODEL_TOP) $(call model_timer,$(timer)) views/model_check.tcl > $$log 2>&1; \
+	  status=$$?; grep '^model_check:' $$log; \
+	  test $$status -ne 0 || { echo "the model check passed a model without the arcs"; exit 1; }; \
+	  grep -q 'is not timed against' $$log || { echo "the model check failed for another reason"; tail -5 $$log; exit 1; };)
+	@echo "the model check refused the model without the arcs, as it must"
 
 # constraints by mode, written out on the final layout with every reference pin resolved, and as
 # written with their reasons
@@ -94,7 +134,6 @@ $(VIEWS_DIR)/sdc/source/%.sdc: constraints/%.sdc
 	cp $< $@
 
 # the PLL's views and the layout
-
 $(VIEWS_DIR)/pll_dec/%: macros/pll_dec/%
 	@mkdir -p $(@D)
 	cp $< $@

@@ -122,10 +122,12 @@ bench: $(SRAM_LIB)
 
 # the whole sign-off on the final layout, then the project's own checks, the routed netlist's
 # equivalence and the drop maps
+# SIGNOFF_ARGS=--release for a release run
 SIGNOFF_OUT := build/signoff/$(TOP)
-signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB) final
-	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) --no-print-directory checks equivalence-routed drop-maps; exit $$(( status | $$? ))
+SIGNOFF_ARGS ?=
+signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB) final views
+	$(SIGNOFF_RUN) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) --no-print-directory checks equivalence-routed drop-maps views-model-check; exit $$(( status | $$? ))
 
 # static drop of each supply net over the die, from the sign-off run's node voltages
 DROP_NETS := VDD VSS VDDPLL

@@ -131,3 +131,16 @@ reason = "lockup latches where a scan chain passes between the ring and core clo
 what = "unread_input"
 names = ["coef_data[23]", "coef_data[24]", "coef_data[25]", "coef_data[26]", "coef_data[27]", "coef_data[28]", "coef_data[29]", "coef_data[30]", "coef_data[31]", "coef_data[55]", "coef_data[56]", "coef_data[57]", "coef_data[58]", "coef_data[59]", "coef_data[60]", "coef_data[61]", "coef_data[62]"]
 reason = "reserved bits of a token beat, zero and ignored by the interface specification, section Coefficient stream"
+
+# hand-off views, committed and rebuilt from the final layout by make views
+[[rebuilt]]
+committed = "handoff/vdec.lef"
+built = "$build/views/vdec.lef"
+
+[[rebuilt]]
+committed = "handoff/vdec_*.lib"
+built = "$build/views/vdec_*.lib"
+
+[[rebuilt]]
+committed = "handoff/scan_chains.*"
+built = "$build/views/scan_chains.*"

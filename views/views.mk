@@ -148,3 +148,12 @@ $(VIEWS_SCAN) &: $(FLOW_BUILD)/place/scan_chains.json $(VIEWS_NETLIST) constrain
 	@mkdir -p $(VIEWS_DIR)
 	@python3 views/scan_chains.py --chains $(FLOW_BUILD)/place/scan_chains.json --netlist $(VIEWS_NETLIST) \
 	  --sdc constraints/shift.sdc --rst $(VIEWS_DIR)/scan_chains.rst --json $(VIEWS_DIR)/scan_chains.json
+
+# the committed copies of the views that the chip's integrators take, which sign-off holds equal
+# to the ones just built
+HANDOFF_DIR := handoff
+HANDOFF_VIEWS := $(VIEWS_LEF) $(VIEWS_LIBERTY) $(VIEWS_SCAN)
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/

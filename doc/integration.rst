@@ -107,22 +107,164 @@ ps of period jitter, and the block's uncertainty of 27 ps for setup includes
 it. In scan shift both clock outputs carry ``scan_clk``.
 
 The parser cluster and the memory fabric must clock their side of the north
-and south interfaces from ``clk_out_north`` and ``clk_out_south``. The port
-budgets, 355 ps on the north edge and 445 ps on the south edge, count from the
-mean clock arrival at the block's port registers. The layout run reports in
-runs/ the latency from the PLL output to each clock output pin and to that
-mean arrival. The clock outputs leave the trunk ahead of the leaf buffers, so
-their latency is the smaller. The chip should make each neighbour's insertion
-delay, including its wire from the block's pin, equal to the difference, so
-that the neighbour's registers see the edge with the block's. Whatever remains
-of that difference comes out of the port budgets and must be closed in the
-chip's own timing of the two interfaces.
+and south interfaces from ``clk_out_north`` and ``clk_out_south``. Port timing
+below gives the budgets and the forwarded clocks' delays.
 
 While the PLL is in reset (``PLL_CONTROL`` or a cold reset) both clock
 outputs stop. The neighbours stop at the same time, so no transfer is lost,
 and the block's port registers clear on the first edges after the clock
 returns. A loss of lock holds the core in reset, and the outputs carry
 whatever the PLL gives until lock returns.
+
+Port timing
+-----------
+
+Every port budget counts from the mean arrival of the port's clock at the
+block's registers, which is the reference point of the constraints. An input
+budget is the time that the outside may take from that edge, and the block
+meets its setup within the rest of the period. An output budget is the time
+that the outside needs after the output leaves, so the block's clock-to-output
+must fit in the rest. Each input is driven by BUFx4_ASAP7_75t_R and each
+output carries 5 fF in the budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - mode
+     - clock
+     - input budget
+     - output budget
+   * - north
+     - ``coef_*``, ``hdr_*``
+     - ``func``
+     - ``core_clk``, forwarded as ``clk_out_north``
+     - 355 ps
+     - 355 ps
+   * - south
+     - ``fill_*``, ``fetch_*``, ``recon_*``
+     - ``func``
+     - ``core_clk``, forwarded as ``clk_out_south``
+     - 445 ps
+     - 445 ps
+   * - register ring
+     - ``ring_in_*``, ``ring_out_*``
+     - ``func``
+     - ``ring_clk``
+     - 4 ns
+     - 4 ns
+   * - every data port and ``scan_in``, ``scan_out``
+     - all
+     - ``shift``
+     - ``scan_clk``
+     - 4 ns
+     - 4 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - 
+     - both
+     - none
+     - 1 ns of wire to the synchronizer
+     - 
+
+The hold budgets are 0 ps: an input may change at the reference edge and an
+output holds until it. The minimum delay of every path from a port to its
+register, and from a register to its port, is met by the block at FF with 8 ps
+of hold uncertainty.
+
+The forwarded clocks leave the core clock tree at different depths. The
+table gives, at each corner, the latency from the PLL output to each clock
+output pin (early to late, with the 5% derates), the mean clock arrival at the
+registers behind that edge's ports, and the lead of the pin over that mean.
+The mean over every core register, which is the budgets' reference point, was
+263.8 ps at SS and 159.4 ps at FF. Figures are from the views of the release
+layout (Hand-off views) and are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - pin
+     - latency at the pin
+     - mean at the port registers
+     - lead of the pin
+   * - SS
+     - ``clk_out_north``
+     - 115.3 to 131.8
+     - 267.0 (229 registers)
+     - 135.2 to 151.7
+   * - SS
+     - ``clk_out_south``
+     - 254.9 to 305.5
+     - 254.9 (380 registers)
+     - -50.5 to 0.0
+   * - TT
+     - ``clk_out_north``
+     - 88.9 to 101.1
+     - 201.6
+     - 100.5 to 112.7
+   * - TT
+     - ``clk_out_south``
+     - 186.7 to 221.4
+     - 188.3
+     - -33.1 to 1.6
+   * - FF
+     - ``clk_out_north``
+     - 74.3 to 84.0
+     - 164.9
+     - 80.9 to 90.6
+   * - FF
+     - ``clk_out_south``
+     - 148.4 to 174.8
+     - 151.3
+     - -23.5 to 3.0
+
+``clk_out_north`` leads the north port registers by about 140 ps at SS, so
+the chip should give the parser cluster's registers about that much insertion
+delay from the pin, its wire included, to see the edge with the block's.
+``clk_out_south`` arrives with the south port registers, so the memory
+fabric's own insertion delay makes its registers late against the block's by
+that much. The fabric's outputs lose that delay from their 445 ps budget, and
+its inputs gain it in setup but lose it in hold: the block's south outputs
+change as early as the minimum clock-to-output below after the pin's edge
+(35.0 ps at FF), so the chip must hold the fabric's insertion delay and hold
+time under that, or add delay on those paths. Whatever differs from these
+figures comes out of the port budgets and must be closed in the chip's own
+timing of the two interfaces.
+
+The timing models give the same relation per port, as setup and hold arcs of
+each input and clock-to-output arcs of each output against the rising edge at
+its forwarded clock pin, without clock uncertainty. The worst of each
+interface, in ps against the pin's edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - interface
+     - setup
+     - hold
+     - clock to output, max and min
+   * - SS
+     - north
+     - 290.1
+     - 42.2
+     - 407.0, 288.4
+   * - SS
+     - south
+     - 368.0
+     - -79.7
+     - 321.0, 76.2
+   * - FF
+     - north
+     - 142.8
+     - 37.5
+     - 210.2, 150.8
+   * - FF
+     - south
+     - 191.9
+     - -33.0
+     - 168.1, 35.0
 
 Resets
 ------
@@ -169,6 +311,41 @@ To change the PLL's configuration later, write 1 to ``PLL_CONTROL``, which
 stops the PLL, the core and both neighbours, then write ``PLL_CONFIG``, write
 0 to ``PLL_CONTROL`` and wait for ``LOCK``. The configuration pins never move
 while the PLL runs.
+
+Warm reset, cold reset and loss of lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - the block
+     - the chip
+   * - ``rst_n`` low (warm reset), any length
+     - The core domain enters reset at once and clears every valid and ready
+       output of the north and south interfaces on the next core clock edge.
+       The PLL, both clock outputs, the ring node and the configuration sets
+       keep running. The core leaves reset on the third core clock edge after
+       ``rst_n`` rises
+     - keeps the memory fabric running (next subsection)
+   * - loss of lock
+     - The core domain is held in reset while ``lock`` is low, as for
+       ``rst_n``, and the sticky ``LOCK_LOST`` is set however short the drop.
+       The clock outputs carry whatever the PLL gives
+     - reads ``STATUS``, clears ``LOCK_LOST`` by writing 1 to it, and resets
+       the neighbours if their state depends on the lost cycles
+   * - ``ring_rst_n`` low (cold reset)
+     - The PLL enters reset, so both clock outputs stop low and the core is in
+       reset. The ring node ignores input frames and drives no frame, and every
+       ring and core register returns to its reset value
+     - resets the memory fabric with it, then starts again from step 2 of
+       Power-up
+   * - ``PLL_CONTROL`` written 1
+     - The PLL enters reset and both clock outputs stop low. The core is in a
+       warm reset until the PLL is released and locks. The ring node and the
+       configuration sets keep their values
+     - lets the neighbours stop with the clock, and keeps the memory fabric's
+       requests as for a warm reset
 
 Memory fabric and parser cluster
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,8 +468,57 @@ The chip must hold the following:
   ``scan_clk``. The parser cluster and the memory fabric must be held in reset
   or must ignore the block's ports until it has started again from Power-up.
 
+Register ring
+-------------
+
+The block is one node of the chip's register ring, at address 0x21, clocked by
+``ring_clk`` at 100 MHz. A frame is 7 bytes, one a cycle while the frame
+signal is high: node address, command, register address and 4 data bytes.
+The node passes on every frame, served or not, between 1 and 24 cycles after
+its last byte arrives, and the sender must leave at least 32 idle cycles
+between the ends of two frames. The chip must put the node on a ring whose
+``ring_clk`` runs from power-up, because the PLL is programmed through it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - domain
+   * - 0x00
+     - ``PLL_CONTROL``, the PLL reset (1 after a cold reset)
+     - ring
+   * - 0x01
+     - ``PLL_CONFIG``, written only while ``PLL_CONTROL`` is 1
+     - ring
+   * - 0x02
+     - ``STATUS``: lock, lock lost, refused configuration, access in core
+       reset, core in reset, frame error
+     - ring
+   * - 0x03
+     - ``NODE_INFO``: node address and lane count
+     - ring
+   * - 0x10 to 0x20, 0x30 to 0x40
+     - configuration sets 0 and 1: filters, weights, picture control
+     - core
+   * - 0x50, 0x51
+     - ``CORE_STATUS``, ``MB_COUNT``
+     - core
+
+The bits and reset values are in the interface specification, sections
+Ring-domain registers and Core-domain registers. A core register access made
+while the core is in reset, or with the core clock stopped, ends at once with
+error set in the response.
+
 Power
 -----
+
+The block's grid has M1 and M2 rails, M5 and M6 straps (M5 also across every
+SRAM, to reach its M4 straps), M7 straps every 21.6 um, and M8 and M9 straps
+of 1.6 um every 21.6 um, with the block's VDD and VSS pins on the M9 straps.
+VDDPLL has its own M8 and M9 straps every 8 um over the PLL, and the core's
+VDD straps stop short of them. Three VSS straps over the PLL are pins of their
+own that reach the south edge beside VDDPLL, for the PLL's return.
 
 .. list-table::
    :header-rows: 1
@@ -301,29 +527,59 @@ Power
      - pins
      - fed
      - load
-     - drop within the block
+     - limit
+     - static drop
    * - VDD
-     - M9 straps
+     - 19 M9 straps
      - over the whole block
-     - standard cells and 24 SRAMs at 2.5 mW each
+     - standard cells and 24 SRAMs
      - 2.5%
+     - DROP_VDD
    * - VSS
-     - M9 straps, and three M9 straps over the PLL that reach the south edge
+     - 19 M9 straps, and 3 over the PLL that reach the south edge
      - over the whole block, and at the center of the south edge beside
-       VDDPLL for the PLL's return
+       VDDPLL
      - shared by the core and the PLL
      - 2.5%
+     - DROP_VSS
    * - VDDPLL
-     - M9 straps over the PLL
+     - 3 M9 straps over the PLL, reaching the south edge
      - at the center of the south edge, from its own quiet feed
      - the PLL, 4 mA (2.8 mW at 0.7 V)
      - 2%
+     - DROP_VDDPLL
 
-The nominal supply is 0.7 V. The block's drops are measured from its own pins,
-and the chip's drop to those pins adds to them. The chip must therefore keep
-its own share of each rail's total budget to what is left after these figures.
-VDDPLL is fed from its own points and must stay apart from VDD in the chip's
-grid.
+The drops are static, at the nominal 0.7 V, with the activity of the bench's
+workload and every M9 pin held at its supply, so they are the block's own
+share. The chip's drop to those pins adds to them, and the chip must keep its
+own share of each rail's budget to what is left. VDDPLL must stay apart from
+VDD in the chip's grid and be fed from its own quiet points. The SRAMs' power
+is taken as 2.5 mW each at full access, applied in place of the power data of
+the kit's SRAM view, and the PLL's as 2.8 mW. The kit gives the SRAM a
+typical timing view only, which the sign-off derates by 10% at every corner,
+so every figure that rests on an SRAM's timing or power is an estimate. The
+total power of the workload was POWER_TOTAL mW, POWER_MACRO mW of it in the
+macros (estimate).
+
+Keep-outs
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - kept out
+     - why
+   * - the whole block
+     - chip signals on M1 to M9, and chip metal on M1 to M8
+     - the block routes signals on M1 to M7 and its grid on M8 and M9, and
+       its abstract obstructs M1 to M8 over the whole outline
+   * - the PLL (24 x 36 um at the middle of the south edge) and its 5 um halo
+     - cells, and signal wires on M1 to M5
+     - the PLL's own keep-out; the block's wires cross it on M6 and M7 only
+   * - the south edge beside the PLL
+     - anything that loads VDDPLL or the PLL's VSS straps
+     - VDDPLL is the PLL's quiet feed
 
 Hand-off views
 --------------

@@ -59,6 +59,12 @@ $(SRAM_LIB): $(BUILD)/lib/inputs.sha256
 	python3 scripts/liberty_without_power.py $(KIT_LIB)/fakeregfile_128x64.lib $@
 lib: $(SRAM_LIB)
 
+# fresh PLL views from their generator, for comparison with the committed ones
+PLL_VIEWS_DIR := $(BUILD)/pll_dec
+.PHONY: pll-views
+pll-views:
+	python3 macros/pll_dec/make_views.py --out $(PLL_VIEWS_DIR)
+
 # synthesis; another LANES goes into a folder of its own
 SYNTH_DIR := $(BUILD)/synth$(if $(filter-out 4,$(LANES)),-lanes$(LANES))
 SYNTH_SETTINGS := lanes=$(LANES) vt=$(SYNTH_VT) dont_use=$(SYNTH_DONT_USE)

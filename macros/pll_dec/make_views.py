@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Write the abstract (LEF) and timing views (Liberty) of the pll_dec macro.
 
-Run from anywhere: python3 macros/pll_dec/make_views.py
-The views are written beside this script and are never edited by hand.
+Run from anywhere: python3 macros/pll_dec/make_views.py [--out DIR]
+The views are written beside this script, or into DIR, and are never edited by hand.
 """
 
+import argparse
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -243,9 +244,13 @@ def liberty_text(corner):
 
 
 def main():
-    (HERE / f"{CELL}.lef").write_text(lef_text())
+    parser = argparse.ArgumentParser(description="Writes the LEF and Liberty views of the PLL.")
+    parser.add_argument("--out", default=str(HERE), help="folder of the views; default beside this script")
+    out = Path(parser.parse_args().out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / f"{CELL}.lef").write_text(lef_text())
     for corner in CORNERS:
-        (HERE / f"{CELL}_{corner}.lib").write_text(liberty_text(corner))
+        (out / f"{CELL}_{corner}.lib").write_text(liberty_text(corner))
 
 
 if __name__ == "__main__":

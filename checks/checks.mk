@@ -4,7 +4,7 @@ CHECKS_DIR := $(FLOW_BUILD)/checks
 CHECK_CASES := tests/cases/checks
 CHECK_TOOLS = PNR="$(PNR)" NETLIST_SIM="$(NETLIST_SIM)"
 
-.PHONY: checks scan-shift clock-tree slvt-share vddpll-drop
+.PHONY: checks scan-shift clock-tree slvt-share vddpll-drop pll-views-check
 checks:
 	@$(CHECK_TOOLS) checks/run_all --logs $(CHECKS_DIR)
 
@@ -20,6 +20,9 @@ slvt-share:
 vddpll-drop:
 	checks/vddpll_drop
 
+pll-views-check:
+	checks/pll_views
+
 # small bad inputs, each of which its check must refuse for the reason named
 # $(call refused,LOG,PATTERN,WHAT), right after the check has run
 refused = status=$$?; \
@@ -30,8 +33,10 @@ refused = status=$$?; \
   fi
 BROKEN_DIR := $(CHECKS_DIR)/broken
 
-.PHONY: checks-broken scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken
-checks-broken: scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken
+.PHONY: checks-broken scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken \
+  pll-views-broken
+checks-broken: scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken \
+  pll-views-broken
 
 scan-shift-broken:
 	@mkdir -p $(BROKEN_DIR)
@@ -62,3 +67,10 @@ gate-copies-broken:
 	@checks/gate_copies --golden $(CHECK_CASES)/gate_copies/placed.v --candidate $(CHECK_CASES)/gate_copies/routed.v \
 	  > $(BROKEN_DIR)/gate_copies.log 2>&1; \
 	  $(call refused,$(BROKEN_DIR)/gate_copies.log,^FAIL u_gate.u_icg clocks scan_lockup_0_0 ,a copied gate that clocks a lockup latch)
+
+pll-views-broken:
+	@mkdir -p $(BROKEN_DIR)
+	@checks/pll_views --lef $(CHECK_CASES)/pll_views/missing_pin.lef > $(BROKEN_DIR)/pll_views_lef.log 2>&1; \
+	  $(call refused,$(BROKEN_DIR)/pll_views_lef.log,^FAIL .*_ss.lib has the pin cfg\[7\]$(comma) which the LEF lacks,a LEF without cfg[7])
+	@checks/pll_views --liberty ss $(CHECK_CASES)/pll_views/lock_input_ss.lib > $(BROKEN_DIR)/pll_views_lib.log 2>&1; \
+	  $(call refused,$(BROKEN_DIR)/pll_views_lib.log,^FAIL .*lock_input_ss.lib: lock is input$(comma) the LEF,a Liberty file with lock as an input)

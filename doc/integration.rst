@@ -271,25 +271,94 @@ Hand-off views
        SRAM macro
      - in macros/ and rtl/
 
-The PLL's views carry no timing arc or check at its boundary, each for a
-written reason:
+The PLL's views carry no timing arc or check at its boundary. Each pin is
+connected, timed and constrained as follows. The functional constraints are in
+constraints/func.sdc and constraints/common.sdc. In scan shift
+``set_case_analysis 1 [get_ports scan_mode]`` holds ``reset`` high and
+``cfg[15:0]`` at 0x002D, and the PLL output drives no clock.
 
 .. list-table::
    :header-rows: 1
 
    * - PLL pin
-     - in the views
-     - reason
-   * - ``clk_out``
-     - no arc from ``ref_clk``
-     - it is the root of ``core_clk``, created on this pin in the constraints
-   * - ``reset``, ``cfg[15:0]``
-     - no setup or hold check
-     - the reset is asynchronous, and the configuration is static while the
-       PLL runs
+     - direction
+     - in ``vdec``
+     - timing
+     - exception in the constraints
+     - written reason
+   * - ``ref_clk``
+     - input
+     - the port ``pll_ref_clk``, through the wrapper ``vdec_pll`` and nothing
+       else
+     - ``create_clock -name ref_clk -period 40000 [get_ports pll_ref_clk]``,
+       a 40 ns period. No register uses this clock, and the views have no arc
+       from ``ref_clk`` to ``clk_out``.
+     - ``set_clock_groups -asynchronous -allow_paths -group {core_clk
+       clk_out_north clk_out_south} -group ring_clk -group ref_clk``
+     - "the PLL output, the ring clock and the PLL reference come from
+       unrelated sources; -allow_paths keeps the bounds below"
+   * - ``reset``
+     - input, active high
+     - ``pll_reset`` of ``u_ring``, which is ``!ring_rst_n || pll_held ||
+       scan_mode``. ``pll_held`` is the ring reset or ``PLL_CONTROL``.
+     - The pin has no check. The PLL acts on it only through its own loop.
+     - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports
+       ring_rst_n]`` and ``set_false_path -hold -from [get_ports
+       ring_rst_n]``. No exception is needed at the pin itself.
+     - "ring_rst_n is asynchronous and reaches the ring reset synchronizer and
+       the PLL reset, so only its wire is bounded" and "a synchronizer needs
+       no hold check on ring_rst_n"
+   * - ``cfg[15:0]``
+     - input
+     - ``pll_config`` of ``u_ring``, the holding register
+       ``pll_config_holding`` on ``ring_clk``, or 0x002D while ``scan_mode``
+       is high
+     - The pins have no check, because they are static while the PLL runs.
+       The holding register loads only on a ring edge where ``pll_held`` was
+       already high at the edge before, so only after the PLL reset has been
+       held for a full ring cycle. The PLL's model reports an error if
+       ``cfg`` moves while ``reset`` is low or within 5 ns after it rises, or
+       if ``reset`` falls within 5 ns after ``cfg`` moved.
+     - none, since the paths end at a pin without a check
+     - "cfg is static while the PLL runs" (the Liberty files)
    * - ``lock``
-     - asynchronous output
-     - every receiver synchronizes it or uses it to assert a reset
+     - output
+     - ``u_clkrst``: the two-flop synchronizer ``u_lock_sync`` on
+       ``ring_clk``, the asynchronous set of the lock-loss latch, and the
+       asynchronous set of the core's warm reset synchronizer
+     - asynchronous, with no arc in the views
+     - ``set_max_delay 1000 -ignore_clock_latency -from $pll_lock`` and
+       ``set_false_path -hold -through $pll_lock``
+     - "the PLL lock output is asynchronous to every clock and goes only to
+       synchronizers and the lock-loss latch" and "a synchronizer needs no
+       hold check on the lock output"
+   * - ``clk_out``
+     - output
+     - the core clock multiplexer ``u_core_clock_mux`` of ``u_clkrst``
+       alone. Its output clocks the core and leaves as ``clk_out_north`` and
+       ``clk_out_south``.
+     - ``create_clock -name core_clk -period 888.9`` on the pin, with
+       ``clk_out_north`` and ``clk_out_south`` generated from it.
+       ``set_clock_uncertainty -setup 27 [all_clocks]`` includes the PLL's
+       20 ps of period jitter, and the hold uncertainty is 8 ps.
+     - ``set_clock_groups`` as for ``ref_clk``
+     - as for ``ref_clk``
+   * - VDDPLL
+     - supply
+     - M7 stripes of the macro, joined to M8 and M9 straps over it that are
+       fed at the center of the south edge
+     - not timed. The Liberty files give its voltage at each corner (0.63,
+       0.70 and 0.77 V) and no power groups. Sign-off takes the PLL as a
+       fixed 2.8 mW (4 mA at 0.7 V).
+     - none
+     - not a signal
+   * - VSS
+     - ground
+     - M7 stripes of the macro, shared with the core, with a return at the
+       center of the south edge beside VDDPLL
+     - not timed
+     - none
+     - not a signal
 
 ``make views`` builds each view from the final layout into the build
 folder's ``views/``. Figures that rest on

@@ -166,3 +166,8 @@ ci:
 # four-state reset check of the RTL
 reset-x:
 	tools/reset_x_run
+
+# the PLL model's configuration rule, silent on a good sequence and firing on each bad one
+.PHONY: pll-model
+pll-model:
+	tests/unit/pll/run.sh

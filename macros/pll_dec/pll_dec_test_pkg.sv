@@ -7,4 +7,7 @@ package pll_dec_test_pkg;
   bit force_unlock;
   /* verilator lint_on UNDRIVEN */
 
+  // breaks of the configuration rule, counted by the model for the testbench's verdict
+  int config_faults;
+
 endpackage

@@ -129,7 +129,7 @@ bench: $(SRAM_LIB)
 # the whole sign-off on the final layout, then the project's own checks, the routed netlist's
 # equivalence and the drop maps
 SIGNOFF_OUT := build/signoff/$(TOP)
-signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB) final
+signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB) final pll-views
 	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory checks equivalence-routed drop-maps; exit $$(( status | $$? ))
 

@@ -59,6 +59,12 @@ $(SRAM_LIB): $(BUILD)/lib/inputs.sha256
 	python3 scripts/liberty_without_power.py $(KIT_LIB)/fakeregfile_128x64.lib $@
 lib: $(SRAM_LIB)
 
+# fresh PLL views from their generator, for comparison with the committed ones
+PLL_VIEWS_DIR := $(BUILD)/pll_dec
+.PHONY: pll-views
+pll-views:
+	python3 macros/pll_dec/make_views.py --out $(PLL_VIEWS_DIR)
+
 # synthesis; another LANES goes into a folder of its own
 SYNTH_DIR := $(BUILD)/synth$(if $(filter-out 4,$(LANES)),-lanes$(LANES))
 SYNTH_SETTINGS := lanes=$(LANES) vt=$(SYNTH_VT) dont_use=$(SYNTH_DONT_USE)
@@ -125,7 +131,7 @@ bench: $(SRAM_LIB)
 # SIGNOFF_ARGS=--release for a release run
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
-signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB) final views
+signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB) final views pll-views
 	$(SIGNOFF_RUN) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory checks equivalence-routed drop-maps views-model-check; exit $$(( status | $$? ))
 
@@ -162,3 +168,8 @@ ci:
 # four-state reset check of the RTL
 reset-x:
 	tools/reset_x_run
+
+# the PLL model's configuration rule, silent on a good sequence and firing on each bad one
+.PHONY: pll-model
+pll-model:
+	tests/unit/pll/run.sh

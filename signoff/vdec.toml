@@ -144,3 +144,12 @@ built = "$build/views/vdec_*.lib"
 [[rebuilt]]
 committed = "handoff/scan_chains.*"
 built = "$build/views/scan_chains.*"
+
+# the PLL's views, written again by their generator into the build folder
+[[rebuilt]]
+committed = "macros/pll_dec/*.lef"
+built = "$build/pll_dec/*.lef"
+
+[[rebuilt]]
+committed = "macros/pll_dec/*.lib"
+built = "$build/pll_dec/*.lib"

@@ -675,9 +675,10 @@ constraints/func.sdc and constraints/common.sdc. In scan shift
      - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports
        ring_rst_n]`` and ``set_false_path -hold -from [get_ports
        ring_rst_n]``. No exception is needed at the pin itself.
-     - "ring_rst_n is asynchronous and reaches the ring reset synchronizer and
-       the PLL reset, so only its wire is bounded" and "a synchronizer needs
-       no hold check on ring_rst_n"
+     - "ring_rst_n is asynchronous and reaches the ring and cold reset
+       synchronizers, their scan-mode bypasses and the PLL reset, so only its
+       wire is bounded" and "a synchronizer needs no hold check on
+       ring_rst_n"
    * - ``cfg[15:0]``
      - input
      - ``pll_config`` of ``u_ring``, the holding register
@@ -739,7 +740,9 @@ What the chip must hold
   other writes and sets ``CONFIG_REFUSED``, and its configuration pins change
   only while the PLL's reset has been held for a ring cycle.
 * ``scan_mode`` changes only while ``rst_n`` and ``ring_rst_n`` are low and
-  ``scan_clk`` and ``ring_clk`` are low. In functional operation
+  ``scan_clk`` and ``ring_clk`` are low, and ``ring_rst_n`` has been low for at
+  least 5 ns, so that the PLL is in reset before ``scan_mode`` moves its
+  configuration pins. In functional operation
   ``scan_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` are held low.
 * The memory fabric is reset with ``ring_rst_n`` and never with ``rst_n``.
 * Every input is driven at least as strongly as by BUFx4_ASAP7_75t_R, and every

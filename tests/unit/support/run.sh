@@ -3,8 +3,14 @@
 set -e
 
 build=${BUILD_DIR:-build/unit/support}
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
+
+# the kit ships RVT models only, so the LVT multiplexer cells come from a renamed copy
+cells=$build/cells.v
+cat $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v > "$cells"
+cat $kit/asap7sc7p5t_AO_RVT_TT_201020.v $kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' >> "$cells"
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -j 2 \
   --x-initial unique --x-assign unique \

@@ -67,9 +67,7 @@ Pins
 The LEF of the block gives the exact pin positions. The constraints assume
 that every input is driven as strongly as by a BUFx4_ASAP7_75t_R and that every
 output sees at most 5 fF. Every data and handshake input goes to a register
-beside its pin, and every output comes straight from a register. The ring
-ports are budgeted at 4 ns against ``ring_clk``, and in scan shift every port
-at 4 ns against ``scan_clk``.
+beside its pin, and every output comes straight from a register.
 
 Clocks
 ------
@@ -102,9 +100,9 @@ Clocks
      - 1.125 GHz
      - core clock for the memory fabric's side of the south interfaces
 
-The three input clocks and the core clock are asynchronous to each other. The PLL's output has 20
-ps of period jitter, and the block's uncertainty of 27 ps for setup includes
-it. In scan shift both clock outputs carry ``scan_clk``.
+The three input clocks and the core clock are asynchronous to each other.
+The PLL's output has 20 ps of period jitter, and the block's uncertainty of
+27 ps for setup includes it. In scan shift both clock outputs carry ``scan_clk``.
 
 The parser cluster and the memory fabric must clock their side of the north
 and south interfaces from ``clk_out_north`` and ``clk_out_south``. Port timing

@@ -175,8 +175,8 @@ table gives, at each corner, the latency from the PLL output to each clock
 output pin (early to late, with the 5% derates), the mean clock arrival at the
 registers behind that edge's ports, and the lead of the pin over that mean.
 The mean over every core register, which is the budgets' reference point, was
-263.8 ps at SS and 159.4 ps at FF. Figures are from the views of the release
-layout (Hand-off views) and are in ps.
+263.8 ps at SS and 159.4 ps at FF. Figures are from the views of release 1.0
+(run 013) and are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -374,10 +374,10 @@ has only an inverting output, so the chains of 1,631 flops show the complement
 of what was shifted in.
 
 The table comes from the scan hand-off file (Scan chains of vdec, section
-Chains) of the signed-off layout of run 012. ``make views`` writes that file
-with the other views, together with each chain's first and last flop, the full
-flop order and the flops that no chain reaches. The release run will refresh
-the figures.
+Chains) of release 1.0 (run 013), committed as ``handoff/scan_chains.rst``
+with its JSON twin. ``make views`` writes that file with the other views,
+together with each chain's first and last flop, the full flop order and the
+flops that no chain reaches.
 
 .. list-table::
    :header-rows: 1
@@ -547,17 +547,17 @@ own that reach the south edge beside VDDPLL, for the PLL's return.
      - 2%
      - 0.03%
 
-The drops are static, at the nominal 0.7 V, with the activity of the bench's
-workload and every M9 pin held at its supply, so they are the block's own
-share. The chip's drop to those pins adds to them, and the chip must keep its
-own share of each rail's budget to what is left. VDDPLL must stay apart from
-VDD in the chip's grid and be fed from its own quiet points. The SRAMs' power
-is taken as 2.5 mW each at full access, applied in place of the power data of
-the kit's SRAM view, and the PLL's as 2.8 mW. The kit gives the SRAM a
-typical timing view only, which the sign-off derates by 10% at every corner,
-so every figure that rests on an SRAM's timing or power is an estimate. The
-total power of the workload was 89.5 mW, 62.9 mW of it in the
-macros (estimate).
+The drops are those of release 1.0 (run 013). They are static, at the
+nominal 0.7 V, with the activity of the bench's workload and every M9 pin held
+at its supply, so they are the block's own share. The chip's drop to those
+pins adds to them, and the chip must keep its own share of each rail's budget
+to what is left. VDDPLL must stay apart from VDD in the chip's grid and be fed
+from its own quiet points. The SRAMs' power is taken as 2.5 mW each at full
+access, applied in place of the power data of the kit's SRAM view, and the
+PLL's as 2.8 mW. The kit gives the SRAM a typical timing view only, which the
+sign-off derates by 10% at every corner, so every figure that rests on an
+SRAM's timing or power, the drops included, is an estimate. The total power of
+the workload was 89.5 mW, 62.9 mW of it in the macros.
 
 Keep-outs
 ---------
@@ -586,8 +586,8 @@ Hand-off views
 ``views/``, and ``make handoff`` copies the abstract, the timing models and
 the scan file into ``handoff/``. The sign-off run compares each committed copy
 with the one just built, and passes only if they agree (the timing models
-within 1% or 0.5 ps). The figures below are from the views of the release
-layout.
+within 1% or 0.5 ps). The committed copies are those of release 1.0 (run
+013).
 
 .. list-table::
    :header-rows: 1
@@ -700,7 +700,9 @@ constraints/func.sdc and constraints/common.sdc. In scan shift
        ``set_false_path -hold -through $pll_lock``
      - "the PLL lock output is asynchronous to every clock and goes only to
        synchronizers and the lock-loss latch" and "a synchronizer needs no
-       hold check on the lock output"
+       hold check on the lock output". The testbench's ``lock_drop`` run drops
+       lock for 3 ns and 1 us in mid-traffic and checks the sticky bit, the
+       core reset and the streams
    * - ``clk_out``
      - output
      - the core clock multiplexer ``u_core_clock_mux`` of ``u_clkrst``

@@ -126,10 +126,20 @@ command's are marked (sign-off).
      - 5 edges before repair, 4 after
      - 0 router markers, 0 DRC
      - 11,083 um2
+   * - 013 release 1.0
+     - cd83141 (RTL 4857e04, flow c5d5b0d)
+     - SIGNOFF PASS with the release bars, from a clean checkout
+     - +43.8 ps (sign-off), +32.6 ps (flow)
+     - 0
+     - +3.7 ps (FF, sign-off)
+     - 5 edges before repair, 4 after
+     - 0 router markers, 0 DRC
+     - 11,083 um2
 
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
 reset multiplexer and port buffer, run 007 ring_reset in scan shift, run 008
 tests for three mutant survivors, run 009 routing congestion and wire
 estimates, run 010 layout of the fixed outline, run 011 whole sign-off of the
-rebuilt layout, run 012 lockup latches ahead of the clock gates.
+rebuilt layout, run 012 lockup latches ahead of the clock gates, run 013
+release 1.0.

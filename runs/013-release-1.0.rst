@@ -1,5 +1,5 @@
 Release 1.0: SIGNOFF PASS with the release bars, from a clean checkout
-=====================================================================
+======================================================================
 
 Commit cd83141 was cloned into an empty folder with an empty build folder, and
 ``make signoff THREADS=4 SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release`` rebuilt

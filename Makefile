@@ -151,7 +151,7 @@ place-check: $(PLACED_DEF)
 	  openroad -no_init -no_splash -exit scripts/check_placed.tcl
 
 # what CI runs: each step on its own, then one line of totals
-CI_STEPS := bench reset-x synth place place-check floorplan-check equivalence early checks-broken
+CI_STEPS := bench reset-x pll-model synth place place-check floorplan-check equivalence early checks-broken
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

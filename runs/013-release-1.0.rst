@@ -81,5 +81,7 @@ Open
 Global routing starts detailed routing from four gcell edges one track over
 their adjusted capacity (run 012), which stays in signoff/pending as the
 project's own item; detailed routing leaves no marker. Hold at FF has 3.7 ps
-of margin. Not run in this release: CI on the release commit (run on the
-commit that follows), flat timing with a chip, and scan capture timing.
+of margin. CI ran on the commits that follow the release, which change only
+documents and CI's step list: 10 of 10 steps passed on a fresh clone with an
+empty home folder in 14.6 minutes at 8 threads. Not run: flat timing with a
+chip, and scan capture timing.

@@ -173,3 +173,6 @@ reset-x:
 .PHONY: pll-model
 pll-model:
 	tests/unit/pll/run.sh
+
+# the first ECO on release 1.0
+include eco/eco.mk

@@ -611,6 +611,10 @@ Set s has base B = 0x10 + 0x20 s.
    * - 0x51
      - ``MB_COUNT``
      - macroblocks sent, modulo 2^32, read only
+   * - 0x52
+     - ``FAR_FETCH_CYCLES``
+     - core clock cycles with a far-row request outstanding, modulo 2^32,
+       read only (release 1.1 on)
 
 Both sets reset to the same values: filter phases 0 to 3 are (0, 64, 0, 0),
 (-4, 54, 16, -2), (-4, 36, 36, -4) and (-2, 16, 54, -4) for luma and chroma,
@@ -621,8 +625,29 @@ macroblock counts in ``SET_IN_FLIGHT`` from the pairing of its streams until
 its last output beat leaves.
 
 The configuration sets keep their values over a warm reset and return to these
-values on a cold reset. ``CORE_STATUS`` and ``MB_COUNT`` clear on any core
-reset.
+values on a cold reset. ``CORE_STATUS``, ``MB_COUNT`` and ``FAR_FETCH_CYCLES``
+clear on any core reset.
+
+``FAR_FETCH_CYCLES`` measures what the far blocks of the chosen
+``window_above`` cost. A far-row request is outstanding from the cycle in
+which it transfers on the fetch port up to, but not including, the cycle in
+which its fill beat transfers on the fill port. A core clock cycle is counted
+when at least one far-row request that transferred after the core last left
+reset is outstanding in it, so a far row counts the cycles between its
+request and its beat even while strip beats are ahead of it. Strip requests are never counted. A counted cycle
+reaches the register four cycles after it, so a read that the core takes in
+cycle t returns the cycles counted up to cycle t - 4, and the increments for
+cycles t - 3 to t are seen only by a later read. A read taken four or more
+cycles after the last outstanding far-row request's beat returns the exact
+count.
+
+Any core reset (``rst_n`` low, a loss of lock, ``PLL_CONTROL`` set, a cold
+reset) clears the register and forgets every far-row request in flight. A
+request that transferred before the reset is never counted, even when its
+beat arrives after it. The owed beats that a warm reset leaves are drained
+before any new request, so they delay no counted request. A read that reaches
+the core in the first cycle after a reset returns zero. Writes to
+``FAR_FETCH_CYCLES`` are ignored without error. Address 0x53 is unmapped.
 
 Access to a core register takes a request and acknowledge handshake across the
 clock domains, with address and data held stable. While the core is in reset,

@@ -122,18 +122,25 @@ SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 early: $(EARLY_INPUT) $(SRAM_LIB)
 	$(SIGNOFF_RUN) --early $(EARLY_INPUT) --out build/signoff-early
 
-# the testbench, its mutants and coverage, on every landing
+# the testbench, its mutants and coverage; the release's RTL and bench are locked, so CI checks only
+# that they are unchanged and still describe the design, and the whole run covers the rest
 bench: $(SRAM_LIB)
 	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/signoff-bench
+
+.PHONY: design-check
+design-check: $(SRAM_LIB)
+	$(SIGNOFF_RUN) --only lock,design --out build/signoff-design
 
 # the whole sign-off on the final layout, then the project's own checks, the routed netlist's
 # equivalence and the drop maps
 # SIGNOFF_ARGS=--release for a release run
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
+# then the same for the ECO on the release's layout
 signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB) final views pll-views
 	$(SIGNOFF_RUN) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) --no-print-directory checks equivalence-routed drop-maps views-model-check; exit $$(( status | $$? ))
+	$(MAKE) --no-print-directory checks equivalence-routed drop-maps views-model-check; status=$$(( status | $$? )); \
+	$(MAKE) --no-print-directory eco-signoff; exit $$(( status | $$? ))
 
 # static drop of each supply net over the die, from the sign-off run's node voltages
 DROP_NETS := VDD VSS VDDPLL
@@ -151,7 +158,8 @@ place-check: $(PLACED_DEF)
 	  openroad -no_init -no_splash -exit scripts/check_placed.tcl
 
 # what CI runs: each step on its own, then one line of totals
-CI_STEPS := bench reset-x pll-model synth place place-check floorplan-check equivalence early checks-broken
+CI_STEPS := design-check eco-bench reset-x pll-model synth place place-check floorplan-check equivalence early \
+  eco-early checks-broken
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

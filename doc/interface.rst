@@ -645,9 +645,12 @@ Any core reset (``rst_n`` low, a loss of lock, ``PLL_CONTROL`` set, a cold
 reset) clears the register and forgets every far-row request in flight. A
 request that transferred before the reset is never counted, even when its
 beat arrives after it. The owed beats that a warm reset leaves are drained
-before any new request, so they delay no counted request. A read that reaches
-the core in the first cycle after a reset returns zero. Writes to
-``FAR_FETCH_CYCLES`` are ignored without error. Address 0x53 is unmapped.
+before any new request, so they delay no counted request. Every read that the
+core takes after a reset and before the first far-row request after it
+returns zero. The core takes no access in the first cycle after a reset, so a
+request that is waiting then is completed by the node as an access during
+reset. Writes to ``FAR_FETCH_CYCLES`` are ignored without error. Address 0x53
+is unmapped.
 
 Access to a core register takes a request and acknowledge handshake across the
 clock domains, with address and data held stable. While the core is in reset,

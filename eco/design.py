@@ -26,6 +26,11 @@ def main():
     bench["files"] = [place(path) for path in bench["files"]]
     bench["inc"] = [place(path) for path in bench["inc"] or []]
     bench["data"] = [place(path) for path in bench["data"] or []]
+
+    # the bench reads the copy's vectors, which its own generator wrote
+    cases = place("tests/cases")
+    if cases != "tests/cases":
+        bench["plusargs"] = [f"{entry} +cases={cases}".strip() for entry in bench["plusargs"] or [""]]
     if design.get("model"):
         design["model"] = place(design["model"])
 

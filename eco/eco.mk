@@ -32,3 +32,133 @@ $(eval $(call stamp_rule,$(ECO_BUILD)/synth/inputs.sha256,$(ECO_RTL_FILES) $(SDC
 $(ECO_BUILD)/synth/$(TOP).v: RTL_FILES := $(ECO_RTL_FILES)
 $(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth/inputs.sha256
 	$(call synth_recipe,$(ECO_BUILD)/synth,$(LANES))
+
+# registers that the patch changes and their cones, within the units whose RTL it changes; the
+# register unit, the ring node and the window fill unit
+ECO_SCOPE := u_regs u_ring u_winfill
+ECO_CONES := $(ECO_BUILD)/cones/cones.tcl
+$(eval $(call stamp_rule,$(ECO_BUILD)/cones/inputs.sha256,$(SYNTH_DIR)/$(TOP).v $(ECO_BUILD)/synth/$(TOP).v $(FLOW_BUILD)/final/$(TOP).v $(FLOW_BUILD)/place/scan_chains.json eco/cones.py checks/netlist.py checks/kit.py,$(ECO_SCOPE)))
+$(ECO_CONES): $(ECO_BUILD)/cones/inputs.sha256
+	python3 eco/cones.py --release $(SYNTH_DIR)/$(TOP).v --patched $(ECO_BUILD)/synth/$(TOP).v --scope $(ECO_SCOPE) \
+	  --layout $(FLOW_BUILD)/final/$(TOP).v --chains $(FLOW_BUILD)/place/scan_chains.json --tcl $@ --report $(@D)/cones.txt
+
+# the ECO's layout stages on the release's routed database
+ECO_THREADS := 8
+ECO_COMMON := $(FLOW_COMMON) flow/netlist.tcl flow/vt.tcl flow/reports.tcl eco/common.tcl
+ECO_INPUTS_patch := $(ECO_RELEASE) $(ECO_CONES) eco/patch.tcl
+ECO_ENV_patch := FLOW_INPUT=$(ECO_RELEASE) ECO_CONES=$(ECO_CONES) FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC)
+
+define eco_stage
+$(ECO_BUILD)/$(1)/inputs.sha256: flow-force $(ECO_INPUTS_$(1))
+	@mkdir -p $$(@D)
+	@sha256sum $(ECO_COMMON) $(ECO_INPUTS_$(1)) $(FLOW_LEFS) $$(FLOW_LIBS) $$(FLOW_FAST_LIBS) /opt/signoff/sdc.tcl > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(ECO_BUILD)/$(1)/vdec.odb $(ECO_BUILD)/$(1)/vdec.def &: $(ECO_BUILD)/$(1)/inputs.sha256
+	@echo "eco: $(1)"
+	@start=$$$$(date +%s); \
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$$(FLOW_LIBS)" FLOW_FAST_LIBS="$$(FLOW_FAST_LIBS)" FLOW_SDC=$(FLOW_SDC) \
+	FLOW_THREADS=$(ECO_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUTPUT=$(ECO_BUILD)/$(1) $(ECO_ENV_$(1)) \
+	$$(PNR) eco/$(or $(ECO_SCRIPT_$(1)),$(1)).tcl > $(ECO_BUILD)/$(1)/log.txt 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/$(1)/log.txt; rm -f $(ECO_BUILD)/$(1)/vdec.odb; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(ECO_BUILD)/$(1)/time.txt
+	@cat $(ECO_BUILD)/$(1)/time.txt
+	@grep -h '^eco:' $(ECO_BUILD)/$(1)/log.txt || true
+endef
+
+# sign-off's parasitics of the patched layout, for the hold repair
+ECO_SIGNOFF = signoff run signoff/$(ECO).toml -D build=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -j $(SIGNOFF_JOBS)
+ECO_PARASITICS := $(ECO_BUILD)/patch/signoff/parasitics
+$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef &: $(ECO_BUILD)/patch/vdec.def $(SRAM_LIB)
+	@echo "eco: sign-off's parasitics of the patched layout"
+	@$(ECO_SIGNOFF) -D layout=$(ECO_BUILD)/patch --only parasitics --out $(ECO_BUILD)/patch/signoff \
+	  > $(ECO_BUILD)/patch/signoff.log 2>&1 || { tail -5 $(ECO_BUILD)/patch/signoff.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(ECO_BUILD)/patch/signoff.log
+
+# hold repair in each mode, the functional one first, each in a session of its own
+ECO_INPUTS_hold := $(ECO_BUILD)/patch/vdec.odb $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef eco/hold.tcl
+ECO_ENV_hold := FLOW_INPUT=$(ECO_BUILD)/patch/vdec.odb ECO_PARASITICS=$(ECO_PARASITICS) FLOW_SDC=$(FLOW_SDC)
+ECO_INPUTS_hold_shift := $(ECO_BUILD)/hold/vdec.odb $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef eco/hold.tcl
+ECO_ENV_hold_shift := FLOW_INPUT=$(ECO_BUILD)/hold/vdec.odb ECO_PARASITICS=$(ECO_PARASITICS) FLOW_SDC=$(FLOW_SHIFT_SDC)
+ECO_SCRIPT_hold_shift := hold
+ECO_INPUTS_final := $(ECO_BUILD)/hold_shift/vdec.odb eco/final.tcl
+ECO_ENV_final := FLOW_INPUT=$(ECO_BUILD)/hold_shift/vdec.odb FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC)
+
+$(foreach stage,patch hold hold_shift final,$(eval $(call eco_stage,$(stage))))
+$(ECO_BUILD)/final/vdec.v: $(ECO_BUILD)/final/vdec.odb ;
+
+# GDS and picture of the ECO's layout
+$(ECO_BUILD)/final/gds-inputs.sha256: flow-force $(ECO_BUILD)/final/vdec.def flow/gds.py
+	@sha256sum $(ECO_BUILD)/final/vdec.def flow/gds.py $(GDS_CELLS) $(FLOW_LEFS) $(PLATFORM_DIR)/KLayout/asap7.lyt > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD)/final/vdec.gds: $(ECO_BUILD)/final/gds-inputs.sha256
+	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd design=$(ECO_BUILD)/final/vdec.def \
+	  -rd lefs="$(FLOW_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" -rd top=vdec -rd out=$@.new \
+	  > $(ECO_BUILD)/final/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/final/gds.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@grep '^gds:' $(ECO_BUILD)/final/gds.log
+
+$(ECO_BUILD)/final/vdec.png: $(ECO_BUILD)/final/vdec.def eco/image.tcl $(FLOW_BUILD)/final/vdec.def
+	FLOW_LEFS="$(FLOW_LEFS)" IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=1600 \
+	IMAGE_RELEASE_DEF=$(abspath $(FLOW_BUILD)/final/vdec.def) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit eco/image.tcl > $(ECO_BUILD)/final/image.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/final/image.log; exit 1; }
+	@test -s $@ || { echo "no picture was written"; exit 1; }
+
+# the frozen layout's exceptions, which the configuration includes, from the patch stage's lists
+$(ECO_BUILD)/patch/except.toml: $(ECO_BUILD)/patch/vdec.odb $(ECO_CONES) eco/frozen.py
+	python3 eco/frozen.py --removed $(ECO_BUILD)/patch/removed.txt --cones $(ECO_CONES) --out $@
+
+.PHONY: eco eco-patch eco-hold eco-final
+eco-patch: $(ECO_BUILD)/patch/vdec.odb
+eco-hold: $(ECO_BUILD)/hold_shift/vdec.odb
+eco-final: $(ECO_BUILD)/final/vdec.odb
+eco: $(ECO_BUILD)/final/vdec.gds $(ECO_BUILD)/final/vdec.png $(ECO_BUILD)/patch/except.toml
+
+# hand-off views of the ECO's layout, cut by the release's view rules from the ECO's build folder;
+# the layout's files there are taken as they are
+$(ECO_BUILD)/place/scan_chains.json: $(ECO_BUILD)/patch/vdec.odb
+	@mkdir -p $(@D)
+	cp $(ECO_BUILD)/patch/scan_chains.json $@
+
+ECO_MADE := $(addprefix -o $(ECO_BUILD)/final/vdec.,odb def v gds) -o $(ECO_BUILD)/place/scan_chains.json
+.PHONY: eco-views eco-handoff
+eco-views: $(ECO_BUILD)/final/vdec.gds $(ECO_BUILD)/final/vdec.v $(ECO_BUILD)/place/scan_chains.json
+	@$(MAKE) --no-print-directory views FLOW_BUILD=$(ECO_BUILD) $(ECO_MADE)
+
+ECO_HANDOFF := handoff/$(ECO)
+eco-handoff: eco-views
+	@mkdir -p $(ECO_HANDOFF)
+	cp $(ECO_BUILD)/views/vdec.lef $(ECO_BUILD)/views/vdec_ss.lib $(ECO_BUILD)/views/vdec_tt.lib \
+	  $(ECO_BUILD)/views/vdec_ff.lib $(ECO_BUILD)/views/scan_chains.rst $(ECO_BUILD)/views/scan_chains.json $(ECO_HANDOFF)/
+
+# the project's own checks on the ECO's layout
+ECO_CHECKS := $(ECO_BUILD)/checks
+.PHONY: eco-checks
+eco-checks: $(ECO_BUILD)/final/vdec.v $(ECO_BUILD)/place/scan_chains.json
+	@mkdir -p $(ECO_CHECKS)
+	@status=0; \
+	$(CHECK_TOOLS) checks/scan_shift --netlist $(ECO_BUILD)/final/vdec.v --chains $(ECO_BUILD)/place/scan_chains.json \
+	  --work $(ECO_CHECKS)/scan_shift > $(ECO_CHECKS)/scan_shift.log 2>&1 || status=1; tail -1 $(ECO_CHECKS)/scan_shift.log; \
+	$(CHECK_TOOLS) checks/clock_tree --db $(ECO_BUILD)/final/vdec.odb --work $(ECO_CHECKS)/clock_tree \
+	  > $(ECO_CHECKS)/clock_tree.log 2>&1 || status=1; tail -1 $(ECO_CHECKS)/clock_tree.log; \
+	checks/slvt_share --netlist $(ECO_BUILD)/final/vdec.v > $(ECO_CHECKS)/slvt_share.log 2>&1 || status=1; \
+	  tail -1 $(ECO_CHECKS)/slvt_share.log; \
+	checks/vddpll_drop --run build/signoff/$(ECO) > $(ECO_CHECKS)/vddpll_drop.log 2>&1 || status=1; \
+	  tail -1 $(ECO_CHECKS)/vddpll_drop.log; \
+	exit $$status
+
+# the testbench, its mutants and coverage of the patched copy, and the constraints on its synthesized
+# netlist, on every landing
+.PHONY: eco-bench eco-early eco-signoff
+eco-bench: $(ECO_DESIGN) $(SRAM_LIB)
+	$(ECO_SIGNOFF) --only lock,design,bench,mutants,coverage --out $(ECO_BUILD)/signoff-bench
+
+eco-early: $(ECO_BUILD)/synth/$(TOP).v $(SRAM_LIB)
+	$(ECO_SIGNOFF) --early $(ECO_BUILD)/synth/$(TOP).v --out $(ECO_BUILD)/signoff-early
+
+# the whole sign-off of the ECO's layout, then the project's own checks on it
+eco-signoff: $(ECO_DESIGN) $(ECO_BUILD)/synth/$(TOP).v $(SRAM_LIB) eco eco-views
+	$(ECO_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/$(ECO); status=$$?; \
+	$(MAKE) --no-print-directory eco-checks; exit $$(( status | $$? ))

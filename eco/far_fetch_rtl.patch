@@ -95,35 +95,54 @@
  );
  
    import vdec_pkg::*;
-@@ -678,6 +680,34 @@
+@@ -678,6 +680,53 @@
      end
    end
  
-+  // beats owed since the last core reset, in all and up to the last far-row request, from the
-+  // port events a cycle late; a beat taken while nothing is owed was owed from before a warm reset
-+  logic        fill_taken;
-+  logic [10:0] owed_since_reset;
-+  logic [10:0] owed_since_reset_next;
-+  logic [10:0] owed_to_far;
-+  logic        owed_since_reset_taken;
-+  logic        owed_to_far_taken;
++  // far-row fetch tracking from the port events a cycle late: beats requested and beats taken since
++  // the last core reset count every beat, and a far row is open from its request until the beat
++  // at its place in that count is taken
++  logic        tracking;
++  logic        fill_ready_last;
++  logic        taken_since_reset;
++  logic        requested_since_reset;
++  logic [10:0] beats_requested;
++  logic [10:0] beats_taken;
++  logic [10:0] far_last_beat;
++  logic        far_open;
 +
-+  assign owed_since_reset_taken = fill_taken & (owed_since_reset != 11'd0);
-+  assign owed_to_far_taken = fill_taken & (owed_to_far != 11'd0);
-+  assign owed_since_reset_next = owed_since_reset + (sent_strip ? 11'd96 : 11'd0) + 11'(sent_far)
-+                               - 11'(owed_since_reset_taken);
++  // beats owed from before a warm reset are all taken before the first new request
++  assign taken_since_reset = tracking & fill_ready_last & fill_hold_valid & requested_since_reset;
 +
 +  always_ff @(posedge clock) begin
 +    if (core_reset) begin
-+      fill_taken <= 1'b0;
-+      owed_since_reset <= 11'd0;
-+      owed_to_far <= 11'd0;
++      tracking <= 1'b0;
++      fill_ready_last <= 1'b0;
++      requested_since_reset <= 1'b0;
++      beats_requested <= 11'd0;
++      beats_taken <= 11'd0;
++      far_last_beat <= 11'd0;
++      far_open <= 1'b0;
 +      far_fetch_pending <= 1'b0;
 +    end else begin
-+      fill_taken <= fill_valid & fill_ready;
-+      owed_since_reset <= owed_since_reset_next;
-+      owed_to_far <= sent_far ? owed_since_reset_next : owed_to_far - 11'(owed_to_far_taken);
-+      far_fetch_pending <= owed_to_far != 11'd0;
++      tracking <= 1'b1;
++      fill_ready_last <= fill_ready;
++      if (tracking & (sent_strip | sent_far)) begin
++        requested_since_reset <= 1'b1;
++        beats_requested <= beats_requested + (sent_strip ? 11'd96 : 11'd1);
++      end
++      if (taken_since_reset) begin
++        beats_taken <= beats_taken + 11'd1;
++      end
++
++      // a new far row keeps the count open over the beat of the one before it
++      if (tracking & sent_far) begin
++        far_last_beat <= beats_requested;
++        far_open <= 1'b1;
++      end else if (taken_since_reset & beats_taken == far_last_beat) begin
++        far_open <= 1'b0;
++      end
++      far_fetch_pending <= far_open;
 +    end
 +  end
 +

@@ -1,0 +1,42 @@
+foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+set block [ord::get_db_block]
+
+# the ECO's cells, those that the release's layout lacks, drawn as obstructions on the top layer,
+# which the picture shows and no file keeps
+set release [dict create]
+set file [open $::env(IMAGE_RELEASE_DEF)]
+set inside 0
+while {[gets $file line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+        set inside 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+        break
+    } elseif {$inside && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+        dict set release $name 1
+    }
+}
+close $file
+set top_layer [[ord::get_db_tech] findLayer M9]
+set marked 0
+foreach inst [$block getInsts] {
+    if {[dict exists $release [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $top_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr marked
+}
+puts "image: $marked new cells marked"
+
+set box [$block getBBox]
+set resolution [expr {[ord::dbu_to_microns [$box getDX]] / $::env(IMAGE_WIDTH)}]
+save_image -resolution $resolution \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock true} \
+    -display_option {Misc/Scale\ bar true} \
+    $::env(IMAGE_PNG)

@@ -288,3 +288,127 @@ Changes made with the specification
      - ``workload`` (fetch requests against the expected list), ``intra``
        (no fetch request)
      - passed in run 005 (bench)
+
+ECO 1: far-fetch cycle counter
+------------------------------
+
+The change that release 1.1 takes as an ECO (the ``FAR_FETCH_CYCLES``
+register at 0x52) was reviewed before its RTL by a reviewer with no part in
+it, given the requirements, the plan and the change's description (E1 to
+E5). A second reviewer then worked cases through the specification text and
+the first RTL patch (E6 to E9); E6 and E7 changed that patch before any
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - The ring node decides in the ring domain which addresses are core
+       registers (0x10 to 0x20, 0x30 to 0x40, 0x50, 0x51). A read of 0x52
+       is answered as unmapped, zero with error, and never reaches the
+       register unit.
+     - high
+     - The patch extends the node's decode to 0x52. Its changed ring
+       registers are brought into the layout with the rest of the patch.
+     - ``intra``: 0x52 read without error, 0x53 read as zero with error and
+       a write to it refused; every run reads 0x52 at its end
+     - passed in run 014 (bench)
+   * - E2
+     - A count of cycles in which prediction is held depends on strip beats
+       queued ahead of a far row, on the owed beats after a warm reset, on
+       the fabric's latency and on the lanes' credits. With random fill gaps
+       the bench has no figure to compare, and the model has no clock.
+     - high
+     - The count is defined on port events: cycles in which a far-row
+       request has transferred and its fill beat has not. The bench counts
+       it from the ports, and the model gives the number of far-row
+       requests.
+     - ``far_pan``, ``far_both``, ``far_strip`` with random fill gaps and
+       reads in mid-traffic; ``backpressure``; ``warm_reset``,
+       ``lock_drop`` and ``ring_reset`` with a reset in mid-fetch
+     - passed in run 014 (bench)
+   * - E3
+     - Raising hold at FF from 3.7 to 6 ps takes buffers on many of the 512
+       fill-data nets to the far SRAMs, each then routed again, and the
+       router moves neighbouring wires too. Bounds on cells and nets taken
+       from the patch alone cannot hold.
+     - medium
+     - The bounds are a patch part and a hold part, the hold part taken
+       from a trial ECO run, and hold is repaired on sign-off's own
+       parasitics of each corner.
+     - goals ``cells_added`` and ``nets_rerouted`` of the ECO's
+       configuration
+     - run 014
+   * - E4
+     - A new load upsizes a release driver, which then overlaps its
+       neighbour or is moved by legalization. New flops on the root clock
+       net need a leaf or a new buffer, which the clock tree comparison
+       lists.
+     - medium
+     - Release cells are fixed and kept at their sizes, hold is repaired by
+       insertion alone, and the new flops take existing leaves of the core
+       tree, named with their load in the run record.
+     - ``[frozen]`` with placement and clock tree kept, goal
+       ``cells_moved`` at 0
+     - run 014
+   * - E5
+     - The release's bench, mutants and coverage took 554 s in one run, and
+       CI 14.6 minutes at 8 threads. A second such step makes about 24
+       minutes.
+     - medium
+     - With the release's RTL and bench locked, CI runs the ECO's bench,
+       mutants and coverage, and only the lock and design checks of the
+       release's. The release's bench moves to the whole sign-off.
+     - CI's measured time
+     - run 014
+   * - E6
+     - The first patch kept a saturating 11-bit count of owed beats: a zero
+       test, an 11-bit sum of three terms and a select in one cycle. At
+       synthesis it had 11 ps to spare at 888.9 ps, before any wire, and
+       the ECO can neither move nor resize release cells to help it.
+     - high
+     - Beats requested and beats taken are counted separately, each by an
+       adder on registers alone, and a far row's beat is found by comparing
+       two registers.
+     - setup at SS in both modes in the ECO's sign-off
+     - run 014
+   * - E7
+     - The first patch took a fill transfer from ``fill_valid`` and
+       ``fill_ready`` into a new flop. That flop would sit outside the fill
+       port's rows, since the release cells there are fixed, and load the
+       port's input buffer, which also drives the 256 fill-data flops'
+       clock gate enable within the south budget.
+     - medium
+     - The transfer is taken from the existing port register and a copy of
+       ``fill_ready`` a cycle late, so ``fill_valid`` gets no new load.
+     - the RTL patch; port budgets and port register skew in the ECO's
+       sign-off
+     - run 014
+   * - E8
+     - In ``scan_mode`` with ``scan_en`` low the reset synchronizers are
+       bypassed. A reset of one edge lets a far request transfer at that
+       edge, whose transfer flag is not reset, and the count would take
+       that request after the reset.
+     - low
+     - A flop low in the first cycle after any reset keeps that cycle's
+       transfer flags out of the count.
+     - by reasoning only: the bench does not run the functional logic in
+       ``scan_mode``
+     - not tested
+   * - E9
+     - The first specification text promised zero for a read that reaches
+       the core in the first cycle after a reset. The release's register
+       unit takes no access in that cycle, so such a read cannot happen.
+     - low
+     - The specification now says that every read taken after a reset and
+       before the next far-row request returns zero, and that a request
+       waiting in the first cycle is completed as an access during reset.
+     - ``warm_reset`` and ``lock_drop``: twelve reads timed across short
+       resets, which must give both outcomes
+     - passed in run 014 (bench)

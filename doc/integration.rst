@@ -502,6 +502,10 @@ between the ends of two frames. The chip must put the node on a ring whose
    * - 0x50, 0x51
      - ``CORE_STATUS``, ``MB_COUNT``
      - core
+   * - 0x52
+     - ``FAR_FETCH_CYCLES``: core cycles with a far-row fetch outstanding
+       (release 1.1 on; unmapped in release 1.0)
+     - core
 
 The bits and reset values are in the interface specification, sections
 Ring-domain registers and Core-domain registers. A core register access made

@@ -161,4 +161,11 @@ eco-early: $(ECO_BUILD)/synth/$(TOP).v $(SRAM_LIB)
 # the whole sign-off of the ECO's layout, then the project's own checks on it
 eco-signoff: $(ECO_DESIGN) $(ECO_BUILD)/synth/$(TOP).v $(SRAM_LIB) eco eco-views
 	$(ECO_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/$(ECO); status=$$?; \
-	$(MAKE) --no-print-directory eco-checks; exit $$(( status | $$? ))
+	$(MAKE) --no-print-directory eco-checks eco-equivalence; exit $$(( status | $$? ))
+
+# the ECO's routed netlist proved equal to the patched copy's synthesized netlist, after the rule that
+# a clock gate of a latch keeps its loads
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_BUILD)/final/vdec.v $(ECO_BUILD)/synth/$(TOP).v
+	checks/gate_copies --golden $(ECO_BUILD)/synth/$(TOP).v --candidate $(ECO_BUILD)/final/vdec.v
+	$(call equiv_scan_recipe,$(ECO_BUILD)/equiv-routed,$(ECO_BUILD)/synth/$(TOP).v,$(ECO_BUILD)/final/vdec.v)

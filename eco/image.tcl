@@ -4,7 +4,7 @@ foreach lef $::env(FLOW_LEFS) {
 read_def $::env(IMAGE_DEF)
 set block [ord::get_db_block]
 
-# the ECO's cells, those that the release's layout lacks, drawn as obstructions on the top layer,
+# the ECO's cells, those that the release's layout lacks, drawn as squares of 1.5 um on M5,
 # which the picture shows and no file keeps
 set release [dict create]
 set file [open $::env(IMAGE_RELEASE_DEF)]
@@ -19,14 +19,17 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
-set top_layer [[ord::get_db_tech] findLayer M9]
+set mark_layer [[ord::get_db_tech] findLayer M5]
+set mark [expr {[$block getDbUnitsPerMicron] * 3 / 4}]
 set marked 0
 foreach inst [$block getInsts] {
     if {[dict exists $release [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
         continue
     }
     set box [$inst getBBox]
-    odb::dbObstruction_create $block $top_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    odb::dbObstruction_create $block $mark_layer [expr {$x - $mark}] [expr {$y - $mark}] [expr {$x + $mark}] [expr {$y + $mark}]
     incr marked
 }
 puts "image: $marked new cells marked"
@@ -37,6 +40,6 @@ save_image -resolution $resolution \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} \
-    -display_option {Nets/Clock true} \
+    -display_option {Nets/Clock false} \
     -display_option {Misc/Scale\ bar true} \
     $::env(IMAGE_PNG)

@@ -270,14 +270,14 @@ class Design:
             lines.append(f"(define-fun {names[(prefix, current)]} () Bool {term})")
             stack.pop()
 
-    def cone(self, nets, reused=None):
+    def cone(self, nets):
         gates = []
         seen = set()
         stack = list(nets)
         while stack:
             net = stack.pop()
             source = self.source(net)
-            if source[0] != "gate" or source[1] in seen or (reused and net in reused):
+            if source[0] != "gate" or source[1] in seen:
                 continue
             seen.add(source[1])
             gates.append(source[1])
@@ -302,7 +302,6 @@ def main():
     parser.add_argument("--release", required=True, help="synthesized netlist of the release")
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched copy")
     parser.add_argument("--top", default="vdec")
-    parser.add_argument("--layout", required=True, help="the release's final netlist, whose gates may be reused")
     parser.add_argument("--chains", required=True, help="the release's scan chains, as the flow wrote them")
     parser.add_argument("--prefix", default="eco1_", help="prefix of the new gates' and nets' names")
     parser.add_argument("--scope", nargs="+", required=True,
@@ -384,29 +383,12 @@ def main():
 
     # the cones of the changed pins, clocks aside: a new register's clock is given a leaf of the tree
     cone_nets = [net for name, _, pins in changed for pin, net in patched.inputs(name) if pin != "CLK"]
-    # a net of the cone whose logic the release has gate for gate is taken from the release's gate
-    placed = set()
-    for line in open(args.layout):
-        match = re.match(r"\s*[A-Za-z_]\w*\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", line)
-        if match:
-            placed.add(netlist.plain(match[1]))
-    release_gates = {}
-    for net, (gate, pin) in release.driver.items():
-        if not release.is_boundary(gate) and gate in placed:
-            release_gates.setdefault(release.signature(net), (gate, pin))
-    reused = {}
-    for gate in patched.cone(cone_nets):
-        for pin, net in patched.module.connections[gate].items():
-            if directions[patched.module.instances[gate]].get(pin) == "OUTPUT" and net:
-                found = release_gates.get(patched.signature(net))
-                if found:
-                    reused[net] = found
-    gates = patched.cone(cone_nets, reused)
+    # every gate of the cones is copied: a release gate that synthesis built alike may stand for other
+    # logic in the layout, where repair rebuilds logic under the same names
+    gates = patched.cone(cone_nets)
 
     def reference(net):
         source = patched.source(net)
-        if net in reused:
-            return f"pin {tcl_word(reused[net][0])} {reused[net][1]}"
         if source[0] == "gate":
             return f"new {args.prefix}{net}"
         if source[0] == "register":
@@ -424,7 +406,9 @@ def main():
     for name in gates:
         lines.append(f"    {{{tcl_word(args.prefix + name)} {patched.module.instances[name]}}}")
     lines.append("}")
-    # every pin of the new gates and the changed pins of the registers, each with the net it joins
+    # every pin of the new gates and the changed input pins of the registers, each with the net it
+    # joins; a register's output net is found from the register, and a new register's is made on its
+    # first reference
     lines.append("set eco_connections {")
     for name in gates:
         for pin, net in sorted(patched.module.connections[name].items()):
@@ -440,10 +424,6 @@ def main():
                 lines.append(f"    {{{tcl_word(name)} CLK {{clock}}}}")
             elif pin != "CLK" and (pin in pins or new):
                 lines.append(f"    {{{tcl_word(name)} {pin} {{{reference(net)}}}}}")
-        if new:
-            for pin, net in patched.module.connections[name].items():
-                if directions[patched.module.instances[name]].get(pin) == "OUTPUT" and net:
-                    lines.append(f"    {{{tcl_word(name)} {pin} {{new {args.prefix}{net}}}}}")
     lines.append("}")
     # the release's chains, for the stitching of the new flops
     lines.append("set eco_chains {")
@@ -458,7 +438,6 @@ def main():
     report = [f"registers in the patched netlist: {len(registers)}",
               f"changed registers: {len(changed)} ({sum(1 for _, new, _ in changed if new)} new)",
               f"gates in their cones, new: {len(gates)}",
-              f"nets of the cones taken from the release's gates: {len(reused)}",
               f"register pins in the patched units behind other gates, proved of the same function: {len(proved)}",
               f"register pins outside the patched units behind other gates: {len(outside)}",
               ""]

@@ -37,10 +37,10 @@ $(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth/inputs.sha256
 # register unit, the ring node and the window fill unit
 ECO_SCOPE := u_regs u_ring u_winfill
 ECO_CONES := $(ECO_BUILD)/cones/cones.tcl
-$(eval $(call stamp_rule,$(ECO_BUILD)/cones/inputs.sha256,$(SYNTH_DIR)/$(TOP).v $(ECO_BUILD)/synth/$(TOP).v $(FLOW_BUILD)/final/$(TOP).v $(FLOW_BUILD)/place/scan_chains.json eco/cones.py checks/netlist.py checks/kit.py,$(ECO_SCOPE)))
+$(eval $(call stamp_rule,$(ECO_BUILD)/cones/inputs.sha256,$(SYNTH_DIR)/$(TOP).v $(ECO_BUILD)/synth/$(TOP).v $(FLOW_BUILD)/place/scan_chains.json eco/cones.py checks/netlist.py checks/kit.py,$(ECO_SCOPE)))
 $(ECO_CONES): $(ECO_BUILD)/cones/inputs.sha256
 	python3 eco/cones.py --release $(SYNTH_DIR)/$(TOP).v --patched $(ECO_BUILD)/synth/$(TOP).v --scope $(ECO_SCOPE) \
-	  --layout $(FLOW_BUILD)/final/$(TOP).v --chains $(FLOW_BUILD)/place/scan_chains.json --tcl $@ --report $(@D)/cones.txt
+	  --chains $(FLOW_BUILD)/place/scan_chains.json --tcl $@ --report $(@D)/cones.txt
 
 # the ECO's layout stages on the release's routed database
 ECO_THREADS := 8
@@ -147,6 +147,10 @@ eco-checks: $(ECO_BUILD)/final/vdec.v $(ECO_BUILD)/place/scan_chains.json
 	  tail -1 $(ECO_CHECKS)/slvt_share.log; \
 	checks/vddpll_drop --run build/signoff/$(ECO) > $(ECO_CHECKS)/vddpll_drop.log 2>&1 || status=1; \
 	  tail -1 $(ECO_CHECKS)/vddpll_drop.log; \
+	FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(FLOW_LIBS)" FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=2 PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_OUTPUT=$(ECO_CHECKS)/clock_leaves FLOW_INPUT=$(ECO_BUILD)/final/vdec.odb ECO_SPEF=$(ECO_BUILD)/final/vdec.spef \
+	ECO_LEAVES=$(ECO_BUILD)/patch/clock_leaves.txt $(PNR) eco/clock_leaves.tcl > $(ECO_CHECKS)/clock_leaves.log 2>&1 \
+	  || status=1; grep '^leaves:' $(ECO_CHECKS)/clock_leaves.log; \
 	exit $$status
 
 # the testbench, its mutants and coverage of the patched copy, and the constraints on its synthesized

@@ -1,0 +1,34 @@
+# the clock leaves that took the ECO's new flops: sinks, load and the slowest edge at a sink, at SS on the
+# final layout's parasitics, against the tree's fanout and the library's transition limit
+set ::clock_tree_built 1
+source [file join [file dirname [file normalize [info script]]] .. flow load.tcl]
+source [file join $flow_dir netlist.tcl]
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_SPEF)
+
+set failed 0
+set file [open $::env(ECO_LEAVES)]
+foreach line [split [string trim [read $file]] \n] {
+    lassign [split $line \t] name driver
+    set net [$block findNet $name]
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set load [get_property [get_nets $name] capacitance]
+    set worst 0.0
+    set limit 1e9
+    foreach iterm $sinks {
+        set pin [get_pins [$iterm getName /]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set driver_pin [get_pins $driver/Y]
+    set driver_limit [sta::max_slew_check_limit $driver_pin]
+    set verdict [expr {[llength $sinks] <= $clock_leaf_fanout && $worst <= $driver_limit ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        incr failed
+    }
+    puts [format "leaves: %s %s, driven by %s, %d sinks (tree limit %d), %.1f fF, slowest edge at a sink %.1f ps (limit %.1f ps)" \
+        $verdict $name $driver [llength $sinks] $clock_leaf_fanout $load $worst $driver_limit]
+}
+close $file
+if {$failed} {
+    error "leaves: $failed leaves over a limit"
+}

@@ -182,5 +182,7 @@ reset-x:
 pll-model:
 	tests/unit/pll/run.sh
 
-# the first ECO on release 1.0
+# the first ECO on release 1.0; the make that cuts the ECO's views from its build folder leaves it out
+ifndef ECO_VIEWS_ONLY
 include eco/eco.mk
+endif

@@ -6,6 +6,8 @@ source [file join $flow_dir netlist.tcl]
 set_propagated_clock [all_clocks]
 read_spef $::env(ECO_SPEF)
 
+# a smaller fanout limit may be given, to see the check fail
+set fanout_limit [expr {[info exists ::env(ECO_LEAF_FANOUT)] ? $::env(ECO_LEAF_FANOUT) : $clock_leaf_fanout}]
 set failed 0
 set file [open $::env(ECO_LEAVES)]
 foreach line [split [string trim [read $file]] \n] {
@@ -21,12 +23,12 @@ foreach line [split [string trim [read $file]] \n] {
     }
     set driver_pin [get_pins $driver/Y]
     set driver_limit [sta::max_slew_check_limit $driver_pin]
-    set verdict [expr {[llength $sinks] <= $clock_leaf_fanout && $worst <= $driver_limit ? "PASS" : "FAIL"}]
+    set verdict [expr {[llength $sinks] <= $fanout_limit && $worst <= $driver_limit ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} {
         incr failed
     }
     puts [format "leaves: %s %s, driven by %s, %d sinks (tree limit %d), %.1f fF, slowest edge at a sink %.1f ps (limit %.1f ps)" \
-        $verdict $name $driver [llength $sinks] $clock_leaf_fanout $load $worst $driver_limit]
+        $verdict $name $driver [llength $sinks] $fanout_limit $load $worst $driver_limit]
 }
 close $file
 if {$failed} {

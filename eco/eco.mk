@@ -117,15 +117,14 @@ eco-final: $(ECO_BUILD)/final/vdec.odb
 eco: $(ECO_BUILD)/final/vdec.gds $(ECO_BUILD)/final/vdec.png $(ECO_BUILD)/patch/except.toml
 
 # hand-off views of the ECO's layout, cut by the release's view rules from the ECO's build folder;
-# the layout's files there are taken as they are
+# with no layout stages named, the layout's files there are taken as they are
 $(ECO_BUILD)/place/scan_chains.json: $(ECO_BUILD)/patch/vdec.odb
 	@mkdir -p $(@D)
 	cp $(ECO_BUILD)/patch/scan_chains.json $@
 
-ECO_MADE := $(addprefix -o $(ECO_BUILD)/final/vdec.,odb def v gds) -o $(ECO_BUILD)/place/scan_chains.json
 .PHONY: eco-views eco-handoff
 eco-views: $(ECO_BUILD)/final/vdec.gds $(ECO_BUILD)/final/vdec.v $(ECO_BUILD)/place/scan_chains.json
-	@$(MAKE) --no-print-directory views FLOW_BUILD=$(ECO_BUILD) $(ECO_MADE)
+	@$(MAKE) --no-print-directory views FLOW_BUILD=$(ECO_BUILD) FLOW_STAGES= ECO_VIEWS_ONLY=1
 
 ECO_HANDOFF := handoff/$(ECO)
 eco-handoff: eco-views
@@ -134,6 +133,9 @@ eco-handoff: eco-views
 	  $(ECO_BUILD)/views/vdec_ff.lib $(ECO_BUILD)/views/scan_chains.rst $(ECO_BUILD)/views/scan_chains.json $(ECO_HANDOFF)/
 
 # the project's own checks on the ECO's layout
+ECO_LEAVES_CHECK = FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(FLOW_LIBS)" FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=2 \
+  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUTPUT=$(ECO_CHECKS)/clock_leaves FLOW_INPUT=$(ECO_BUILD)/final/vdec.odb \
+  ECO_SPEF=$(ECO_BUILD)/final/vdec.spef ECO_LEAVES=$(ECO_BUILD)/patch/clock_leaves.txt $(PNR) eco/clock_leaves.tcl
 ECO_CHECKS := $(ECO_BUILD)/checks
 .PHONY: eco-checks
 eco-checks: $(ECO_BUILD)/final/vdec.v $(ECO_BUILD)/place/scan_chains.json
@@ -147,11 +149,15 @@ eco-checks: $(ECO_BUILD)/final/vdec.v $(ECO_BUILD)/place/scan_chains.json
 	  tail -1 $(ECO_CHECKS)/slvt_share.log; \
 	checks/vddpll_drop --run build/signoff/$(ECO) > $(ECO_CHECKS)/vddpll_drop.log 2>&1 || status=1; \
 	  tail -1 $(ECO_CHECKS)/vddpll_drop.log; \
-	FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(FLOW_LIBS)" FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=2 PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_OUTPUT=$(ECO_CHECKS)/clock_leaves FLOW_INPUT=$(ECO_BUILD)/final/vdec.odb ECO_SPEF=$(ECO_BUILD)/final/vdec.spef \
-	ECO_LEAVES=$(ECO_BUILD)/patch/clock_leaves.txt $(PNR) eco/clock_leaves.tcl > $(ECO_CHECKS)/clock_leaves.log 2>&1 \
-	  || status=1; grep '^leaves:' $(ECO_CHECKS)/clock_leaves.log; \
+	$(ECO_LEAVES_CHECK) > $(ECO_CHECKS)/clock_leaves.log 2>&1 || status=1; grep '^leaves:' $(ECO_CHECKS)/clock_leaves.log; \
 	exit $$status
+
+# the clock leaves that took the new flops, checked against a fanout limit of 16, which the largest must break
+.PHONY: eco-leaves-broken
+eco-leaves-broken: $(ECO_BUILD)/final/vdec.odb
+	@mkdir -p $(ECO_CHECKS)
+	@ECO_LEAF_FANOUT=16 $(ECO_LEAVES_CHECK) > $(ECO_CHECKS)/clock_leaves_broken.log 2>&1; \
+	  $(call refused,$(ECO_CHECKS)/clock_leaves_broken.log,leaves over a limit,a leaf of more than 16 sinks)
 
 # the testbench, its mutants and coverage of the patched copy, and the constraints on its synthesized
 # netlist, on every landing

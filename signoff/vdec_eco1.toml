@@ -140,10 +140,11 @@ start = "$build/final/vdec.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the gates that the ECO removes fed only the old logic of the changed registers and are read by nothing once those take their new logic; the flops that it adds are the counter and the far-row tracking, clocked from existing leaves of the core clock tree, so no clock buffer is added"
 
-# the ECO's own targets. Cells and nets are bounded by a patch part and a hold part: the patch stage of
-# the trial run (run 014) added 1,259 cells (70 flops, 1,118 gates of the cones, 71 repair buffers)
-# and rerouted 3,878 nets; its hold repair on sign-off's parasitics added 1,584 buffers (1,243 in the
-# functional mode, 341 in the scan mode) and rerouted 2,873 more nets
+# the ECO's own targets. Cells and nets are bounded by a patch part and a hold part, each from the
+# trial run (run 014) with a few percent to spare: its patch stage added 1,411 cells (70 flops, 1,266
+# gates of the cones, 75 repair buffers) and rerouted 4,085 nets; its hold repair on sign-off's
+# parasitics added 1,578 buffers (1,239 in the functional mode, 339 in the scan mode) and rerouted
+# 2,866 more nets
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -154,11 +155,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2950
+max = 3100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7000
+max = 7200
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"

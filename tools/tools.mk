@@ -109,30 +109,3 @@ define equiv_netlist_recipe
 	  grep -E 'suspect|Verdict|ERROR|error' eqcheck.log | tail -6 | sed 's/^.*\] //'; cat time.txt; \
 	  test $$status -eq $(or $(4),0) || { echo "eqcheck exit $$status, expected $(or $(4),0)"; exit 1; }
 endef
-
-# equivalence of a routed netlist with the synthesized one that it was built from, register by
-# register, with scan_en held at 0 and scan_out left out of both, because the chains exist only in
-# the layout; clock gates stand for their registers' enables, as in the recipe above
-# $(call equiv_scan_recipe,WORK_DIR,GOLDEN,CANDIDATE)
-define equiv_scan_recipe
-	@echo "equivalence: $(3) against $(2)"
-	@rm -rf $(1) && mkdir -p $(1)/in
-	@python3 scripts/remove_output_port.py $(2) $(TOP) scan_out $(1)/in/golden.v
-	@python3 scripts/remove_output_port.py $(3) $(TOP) scan_out $(1)/in/candidate.v
-	@{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
-	  echo "verilog_design1_top: '$(TOP)'"; \
-	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(abspath $(lib))'))]"; \
-	  echo "registers: paired"; \
-	  echo "clock_gates: as_enables"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(EQUIV_CLOCKS),'$(clock)'))]"; \
-	  echo "control_rule: off"; \
-	  echo "budget_wall_s: $(EQUIV_NETLIST_BUDGET_S)"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "report_json: 'report.json'"; \
-	} > $(1)/job.yaml
-	@cd "$$(realpath $(1))" && start=$$(date +%s); eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; echo "equivalence $$(( $$(date +%s) - start )) s" > time.txt; \
-	  grep -E 'suspect|Verdict|ERROR|error' eqcheck.log | tail -6 | sed 's/^.*\] //'; cat time.txt; exit $$status
-endef

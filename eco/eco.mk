@@ -173,9 +173,15 @@ eco-signoff: $(ECO_DESIGN) $(ECO_BUILD)/synth/$(TOP).v $(SRAM_LIB) eco eco-views
 	$(ECO_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/$(ECO); status=$$?; \
 	$(MAKE) --no-print-directory eco-checks eco-equivalence; exit $$(( status | $$? ))
 
-# the ECO's routed netlist proved equal to the patched copy's synthesized netlist, after the rule that
-# a clock gate of a latch keeps its loads
+# the ECO's routed netlist proved equal to the patched layout's before the hold repair, register by
+# register, after the rule that a clock gate of a latch keeps its loads; the patched layout against
+# the patched copy's synthesized netlist is left to sign-off's equivalence, because the lockup latches
+# that the chains hold have no partner there and leave the job without an answer
+$(ECO_BUILD)/patch/vdec.v: $(ECO_BUILD)/patch/vdec.odb views/netlist.tcl
+	@VIEWS_DB=$< VIEWS_NETLIST=$@ $(PNR) views/netlist.tcl > $(ECO_BUILD)/patch/netlist.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/patch/netlist.log; exit 1; }
+
 .PHONY: eco-equivalence
-eco-equivalence: $(ECO_BUILD)/final/vdec.v $(ECO_BUILD)/synth/$(TOP).v
-	checks/gate_copies --golden $(ECO_BUILD)/synth/$(TOP).v --candidate $(ECO_BUILD)/final/vdec.v
-	$(call equiv_scan_recipe,$(ECO_BUILD)/equiv-routed,$(ECO_BUILD)/synth/$(TOP).v,$(ECO_BUILD)/final/vdec.v)
+eco-equivalence: $(ECO_BUILD)/final/vdec.v $(ECO_BUILD)/patch/vdec.v
+	checks/gate_copies --golden $(ECO_BUILD)/patch/vdec.v --candidate $(ECO_BUILD)/final/vdec.v
+	$(call equiv_netlist_recipe,$(ECO_BUILD)/equiv-routed,$(ECO_BUILD)/patch/vdec.v,$(ECO_BUILD)/final/vdec.v)

@@ -1,5 +1,7 @@
-# the clock leaves that took the ECO's new flops: sinks, load and the slowest edge at a sink, at SS on the
-# final layout's parasitics, against the tree's fanout and the library's transition limit
+# the clock leaves that took the ECO's new flops: sinks, load and the slowest edge at a sink, at the
+# typical corner on the final layout's parasitics, against the tree's fanout and sign-off's bar for a
+# clock pin's edge at that corner
+set clock_pin_slew 60.0
 set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] .. flow load.tcl]
 source [file join $flow_dir netlist.tcl]
@@ -21,14 +23,12 @@ foreach line [split [string trim [read $file]] \n] {
         set pin [get_pins [$iterm getName /]]
         set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
-    set driver_pin [get_pins $driver/Y]
-    set driver_limit [sta::max_slew_check_limit $driver_pin]
-    set verdict [expr {[llength $sinks] <= $fanout_limit && $worst <= $driver_limit ? "PASS" : "FAIL"}]
+    set verdict [expr {[llength $sinks] <= $fanout_limit && $worst <= $clock_pin_slew ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} {
         incr failed
     }
     puts [format "leaves: %s %s, driven by %s, %d sinks (tree limit %d), %.1f fF, slowest edge at a sink %.1f ps (limit %.1f ps)" \
-        $verdict $name $driver [llength $sinks] $fanout_limit $load $worst $driver_limit]
+        $verdict $name $driver [llength $sinks] $fanout_limit $load $worst $clock_pin_slew]
 }
 close $file
 if {$failed} {

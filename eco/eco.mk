@@ -133,7 +133,7 @@ eco-handoff: eco-views
 	  $(ECO_BUILD)/views/vdec_ff.lib $(ECO_BUILD)/views/scan_chains.rst $(ECO_BUILD)/views/scan_chains.json $(ECO_HANDOFF)/
 
 # the project's own checks on the ECO's layout
-ECO_LEAVES_CHECK = FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(FLOW_LIBS)" FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=2 \
+ECO_LEAVES_CHECK = FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(call views_libraries,tt)" FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=2 \
   PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUTPUT=$(ECO_CHECKS)/clock_leaves FLOW_INPUT=$(ECO_BUILD)/final/vdec.odb \
   ECO_SPEF=$(ECO_BUILD)/final/vdec.spef ECO_LEAVES=$(ECO_BUILD)/patch/clock_leaves.txt $(PNR) eco/clock_leaves.tcl
 ECO_CHECKS := $(ECO_BUILD)/checks

@@ -235,7 +235,8 @@ check_placement -verbose
 set chains $eco_chains
 set core_root [lindex [lindex [dict get [lindex $chains 0] elements] 0] 2]
 
-# clock from the nearest leaf of the core tree that no clock gate drives and that has room
+# clock from the nearest leaf of the core tree that no clock gate drives and that has room: a leaf
+# grows no larger than the largest that the tree builder made, so that its edges stay as sharp
 set leaves {}
 foreach inst $release_cells {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -247,6 +248,13 @@ foreach inst $release_cells {
         dict set leaves [$net getName] [location [$driver getInst]]
     }
 }
+set largest 0
+dict for {name place} $leaves {
+    set net [$block findNet $name]
+    set largest [expr {max($largest, [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]])}]
+}
+set leaf_room [expr {min($largest, $clock_leaf_fanout)}]
+puts "eco: a leaf takes new flops up to $leaf_room sinks, the largest of the release's tree"
 set taken [dict create]
 foreach iterm $clock_pins {
     set flop [$iterm getInst]
@@ -255,7 +263,7 @@ foreach iterm $clock_pins {
     dict for {name place} $leaves {
         set net [$block findNet $name]
         set sinks [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
-        if {$sinks >= $clock_leaf_fanout} {
+        if {$sinks >= $leaf_room} {
             continue
         }
         lassign $place x y

@@ -64,3 +64,6 @@ proc read_signoff_parasitics {folder} {
 # hold margin of the repair on sign-off's parasitics: the ECO's goal of 6 ps, and 4 ps for the wires
 # that the new buffers change
 set eco_hold_margin 0.010
+
+# new flops that one clock leaf may take
+set eco_leaf_flops 6

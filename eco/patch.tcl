@@ -236,7 +236,8 @@ set chains $eco_chains
 set core_root [lindex [lindex [dict get [lindex $chains 0] elements] 0] 2]
 
 # clock from the nearest leaf of the core tree that no clock gate drives and that has room: a leaf
-# grows no larger than the largest that the tree builder made, so that its edges stay as sharp
+# grows no larger than the largest that the tree builder made and takes a few new flops at most, so
+# that its wire and its edges stay close to the tree's own
 set leaves {}
 foreach inst $release_cells {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -263,7 +264,7 @@ foreach iterm $clock_pins {
     dict for {name place} $leaves {
         set net [$block findNet $name]
         set sinks [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]
-        if {$sinks >= $leaf_room} {
+        if {$sinks >= $leaf_room || ([dict exists $taken $name] && [llength [dict get $taken $name]] >= $eco_leaf_flops)} {
             continue
         }
         lassign $place x y

@@ -141,10 +141,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the gates that the ECO removes fed only the old logic of the changed registers and are read by nothing once those take their new logic; the flops that it adds are the counter and the far-row tracking, clocked from existing leaves of the core clock tree, so no clock buffer is added"
 
 # the ECO's own targets. Cells and nets are bounded by a patch part and a hold part, each from the
-# trial run (run 014) with a few percent to spare: its patch stage added 1,411 cells (70 flops, 1,266
-# gates of the cones, 75 repair buffers) and rerouted 4,085 nets; its hold repair on sign-off's
-# parasitics added 1,578 buffers (1,239 in the functional mode, 339 in the scan mode) and rerouted
-# 2,866 more nets
+# trial run (run 014), with a few percent to spare: its patch stage added 1,411 cells (70 flops, 1,266
+# gates of the cones, 75 repair buffers) and rerouted 4,139 nets; its hold repair on sign-off's
+# parasitics added 1,607 buffers (1,256 in the functional mode, 351 in the scan mode) and rerouted
+# 2,901 more nets
 [[goal]]
 figure = "cells_moved"
 max = 0

@@ -344,7 +344,7 @@ layout.
        parasitics of each corner.
      - goals ``cells_added`` and ``nets_rerouted`` of the ECO's
        configuration
-     - run 014
+     - met in run 014 (sign-off)
    * - E4
      - A new load upsizes a release driver, which then overlaps its
        neighbour or is moved by legalization. New flops on the root clock
@@ -356,7 +356,7 @@ layout.
        tree, named with their load in the run record.
      - ``[frozen]`` with placement and clock tree kept, goal
        ``cells_moved`` at 0
-     - run 014
+     - passed in run 014 (sign-off)
    * - E5
      - The release's bench, mutants and coverage took 554 s in one run, and
        CI 14.6 minutes at 8 threads. A second such step makes about 24
@@ -366,7 +366,7 @@ layout.
        mutants and coverage, and only the lock and design checks of the
        release's. The release's bench moves to the whole sign-off.
      - CI's measured time
-     - run 014
+     - 18.8 minutes in run 014
    * - E6
      - The first patch kept a saturating 11-bit count of owed beats: a zero
        test, an 11-bit sum of three terms and a select in one cycle. At
@@ -377,7 +377,7 @@ layout.
        adder on registers alone, and a far row's beat is found by comparing
        two registers.
      - setup at SS in both modes in the ECO's sign-off
-     - run 014
+     - +43.5 ps in run 014 (sign-off)
    * - E7
      - The first patch took a fill transfer from ``fill_valid`` and
        ``fill_ready`` into a new flop. That flop would sit outside the fill
@@ -389,7 +389,7 @@ layout.
        ``fill_ready`` a cycle late, so ``fill_valid`` gets no new load.
      - the RTL patch; port budgets and port register skew in the ECO's
        sign-off
-     - run 014
+     - passed in run 014 (sign-off)
    * - E8
      - In ``scan_mode`` with ``scan_en`` low the reset synchronizers are
        bypassed. A reset of one edge lets a far request transfer at that

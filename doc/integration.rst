@@ -9,6 +9,13 @@ straps over the whole area, so chip signals must not cross it. The port
 functions, formats and register map are in the interface specification, and
 the outline and clock tree in the plan.
 
+Release 1.1 is release 1.0 with one functional ECO, the far-fetch cycle count
+``FAR_FETCH_CYCLES`` at register 0x52. Pins, outline, power grid, clock tree
+and the placement of every release cell are unchanged. Its hand-off views are
+in ``handoff/vdec_eco1/`` and are cut from the ECO's layout by
+``make eco-views``. The figures in these notes are release 1.0's, except
+where the section on release 1.1 below gives the ECO's.
+
 Pins
 ----
 
@@ -590,8 +597,10 @@ Hand-off views
 ``views/``, and ``make handoff`` copies the abstract, the timing models and
 the scan file into ``handoff/``. The sign-off run compares each committed copy
 with the one just built, and passes only if they agree (the timing models
-within 1% or 0.5 ps). The committed copies are those of release 1.0 (run
-013).
+within 1% or 0.5 ps). The copies in ``handoff/`` are those of release 1.0
+(run 013). ``make eco-views`` and ``make eco-handoff`` do the same for the
+ECO's layout into ``handoff/vdec_eco1/``, whose copies are those of release
+1.1 (run 015).
 
 .. list-table::
    :header-rows: 1
@@ -734,6 +743,56 @@ constraints/func.sdc and constraints/common.sdc. In scan shift
      - not timed
      - none
      - not a signal
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``FAR_FETCH_CYCLES`` at 0x52 to the
+core registers. Software reads it to learn what the far blocks of its
+``window_above`` cost. The ring node now serves 0x52, and 0x53 stays
+unmapped.
+
+The ECO moved no release cell and kept the pins, the outline, the power grid
+and the clock tree's cells. Rerouting moved some wires beside the clock
+trunk, so the forwarded clocks' latencies changed by a few ps. The table gives
+them from the timing models in ``handoff/vdec_eco1/``, with release 1.0's in
+parentheses.
+
+.. list-table:: Forwarded clock latency, ps
+   :header-rows: 1
+
+   * - corner
+     - ``clk_out_north``
+     - ``clk_out_south``
+     - mean at the north port registers
+     - mean at the south port registers
+   * - SS
+     - 119.3 to 136.2 (115.3 to 131.8)
+     - 255.8 to 306.4 (254.9 to 305.5)
+     - 267.9 (267.0)
+     - 255.8 (254.9)
+   * - TT
+     - 92.2 to 104.8 (88.9 to 101.1)
+     - 187.3 to 222.1 (186.7 to 221.4)
+     - 202.3 (201.6)
+     - 188.9 (188.3)
+   * - FF
+     - 77.1 to 87.1 (74.3 to 84.0)
+     - 148.8 to 175.3 (148.4 to 174.8)
+     - 165.4 (164.9)
+     - 151.7 (151.3)
+
+The 70 new flops are on the scan chains, which now hold 1,639 flops each and
+1,640 in chains 1 and 3. Nine flops joined each of chains 0 to 4 and 6, so
+their ``scan_out`` now shows the other polarity than in release 1.0, and
+eight joined chains 5 and 7, whose polarity stays. Chains 0, 2, 4, 5, 6 and 7
+now show the complement of what was shifted in, and chains 1 and 3 show it
+true. The chip's scan patterns must take the
+release 1.1 scan file, ``handoff/vdec_eco1/scan_chains.rst``, which gives the
+flop order of every chain.
+
+Hold at FF by sign-off is +12.0 ps in both modes, up from 3.7 ps, so the block
+now keeps 6 ps for flat chip timing.
 
 What the chip must hold
 -----------------------

@@ -136,10 +136,32 @@ command's are marked (sign-off).
      - 0 router markers, 0 DRC
      - 11,083 um2
 
+   * - 014 ECO 1, the far-fetch cycle counter
+     - 81e6ff8 to e896b59 (patches in ``eco/``)
+     - SIGNOFF FAIL on clock edges at one leaf, then SIGNOFF PASS
+     - +37.0 ps (sign-off), +17.5 ps (flow)
+     - 0
+     - +12.0 ps (FF, sign-off)
+     - 60 edges after the patch's incremental global route, each with free
+       tracks
+     - 0 router markers, 0 DRC
+     - 11,243 um2
+   * - 015 release 1.1
+     - 30ff8ae (ECO 1 on release 1.0's layout)
+     - SIGNOFF PASS with the release bars on both configurations, from a
+       clean checkout
+     - +37.0 ps (sign-off)
+     - 0
+     - +12.0 ps (FF, sign-off)
+     - as run 014
+     - 0 router markers, 0 DRC
+     - 11,243 um2
+
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
 reset multiplexer and port buffer, run 007 ring_reset in scan shift, run 008
 tests for three mutant survivors, run 009 routing congestion and wire
 estimates, run 010 layout of the fixed outline, run 011 whole sign-off of the
 rebuilt layout, run 012 lockup latches ahead of the clock gates, run 013
-release 1.0.
+release 1.0, run 014 ECO 1 (the far-fetch cycle counter), run 015 release
+1.1.

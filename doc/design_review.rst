@@ -412,3 +412,147 @@ layout.
      - ``warm_reset`` and ``lock_drop``: twelve reads timed across short
        resets, which must give both outcomes
      - passed in run 014 (bench)
+
+ECO 2: the south forwarded clock
+--------------------------------
+
+The clock change that release 1.2 takes as an ECO (``clk_out_south`` taken
+from the trunk, as ``clk_out_north`` is) was reviewed before its edit. A
+first reviewer worked cases through the change's plan, given the
+requirements, the plan, release 1.1 and a rebuild of release 1.0's layout
+(F1 to F5). A second reviewer with no part in it, given the requirements,
+the plan, the integration notes and the change, worked cases through it by
+reading and by arithmetic on the committed figures (R1 to R8). Run 016 is
+the diagnosis that the change rests on, and run 017 the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - F1
+     - A south lead within 20 ps of north's needs a middle latency of about
+       97 to 137 ps at SS. Only ``net384``, the trunk's root and the spine
+       are that early, and a tap ahead of the bypass mux loses ``scan_clk``
+       in ``shift``, so a plan that froze north's path and the whole
+       register tree could not meet its own target.
+     - high
+     - The south branch joins ``net384``, which may then be rerouted.
+       North's pin latency stays within 6 ps of release 1.1's, and leaf 65,
+       which loses the buffer, is the only tree net whose load changes.
+     - the lead check with its north bound, the project's clock check, and
+       ``[frozen]`` in ECO 2's sign-off run
+     - passed in run 017
+   * - F2
+     - A lead check run on every layout fails ``make signoff`` for releases
+       1.0 and 1.1, whose south leads are about -25 ps at SS.
+     - high
+     - The check gates ECO 2's layout and runs on the two earlier layouts
+       as their broken case, which must refuse them for the south lead at
+       SS.
+     - ``make signoff`` (target ``forwarded-clocks-broken``)
+     - passed in run 018
+   * - F3
+     - The plan's figures were release 1.0's, and ECO 1 moved north's pin
+       by about 5 ps.
+     - medium
+     - The diagnosis and the before column are release 1.1's.
+     - runs 016 and 017
+     - done
+   * - F4
+     - One published lead for both neighbours conflicts with a 20 ps
+       tolerance against a 0 ps hold budget.
+     - medium
+     - The integration notes give each pin's lead and spread per corner,
+       and each neighbour's insertion from its own pin.
+     - the notes' Port timing table, from release 1.2's views
+     - done
+   * - F5
+     - A README cannot name the commit that holds it.
+     - low
+     - The README naming release 1.2's commit lands in the commit after it.
+     - run 018
+     - done
+   * - R1
+     - Release 1.1's figures exist three ways (the committed models, the
+       integration notes' table, sign-off's parasitics), which differ by up
+       to about 7 ps on north's long net, more than the 6 ps bound.
+     - medium
+     - Every bound is judged on the layout's own extraction, as the
+       committed models are, and the lead check on release 1.1 reproduces
+       those models. North's early and late latencies are each bounded
+       against the committed release 1.1 model. The notes take release
+       1.2's views.
+     - the lead check on release 1.1 (to 0.1 ps of the models) and its
+       ``--north-reference`` bound on ECO 2
+     - passed in runs 016 and 017
+   * - R2
+     - A metal-only branch adds about 10 fF to ``net384``, about +4.8 ps at
+       north's pin at SS, and a full reroute of ``net384`` can add or take
+       as much again.
+     - high
+     - The trial was built first. ``net384`` keeps its wires to north's
+       port buffer and takes only the new branch. A trial that destroyed
+       them moved north by -6.5 ps at SS, and one that kept the branch off
+       the PLL rerouted north's part and 13 neighbouring nets; both were
+       dropped.
+     - the lead check's north bound at SS, TT and FF
+     - passed in run 017 (+5.5 ps late at SS)
+   * - R3
+     - The clock leaf check's broken case, which F2's fix follows, was run
+       by no make target, and a loose match would count a crash as the
+       refusal.
+     - medium
+     - ``make signoff`` runs ``eco-leaves-broken`` and
+       ``forwarded-clocks-broken``, and each refusal must match its own
+       failure line (the south lead at SS).
+     - ``make signoff``
+     - passed in run 018
+   * - R4
+     - Once the south pin leads, the south inputs' hold arcs against the pin
+       turn positive (about +35 ps at FF), so a fabric with too little
+       insertion fails hold at the block's inputs, which the planned notes
+       did not say.
+     - medium
+     - The notes give each pin a range of insertion for its neighbour: the
+       least from the input hold arcs, the most from the output hold, and
+       the lead as the aim.
+     - the notes' Port timing text, from release 1.2's views
+     - done; the small-top model check was not extended to the two ends of
+       the range
+   * - R5
+     - Sign-off's clock skew reads 76.8 ps against 80 ps, and a reroute
+       beside the trunk moved it by 7.9 ps in ECO 1.
+     - medium
+     - ``net384`` keeps its wires, so nothing beside the trunk is routed
+       again.
+     - sign-off's clocks check and the project's clock check on ECO 2
+     - passed in run 017
+   * - R6
+     - The lead counts from each interface's port registers, the budgets
+       from the mean over every register, 8 to 9 ps apart on the south
+       side.
+     - low
+     - The notes state both reference points per corner.
+     - the notes' Port timing table
+     - done
+   * - R7
+     - Sign-off can count more rerouted nets than the script destroys, and a
+       copy of ECO 1's stage would take fill out and run repair.
+     - low
+     - The stage keeps fill and runs no repair. The bound on
+       ``nets_rerouted`` comes from the trial (2).
+     - ``[frozen]`` and the goals in ECO 2's sign-off run
+     - passed in run 017
+   * - R8
+     - A second make include that reuses ECO 1's variable names would run
+       ECO 1's rules on ECO 2's folder.
+     - low
+     - ECO 2's include uses its own names (``ECO2_*``, ``eco2-*``), and adds
+       no early run, since ECO 2 changes no RTL, netlist or constraint.
+     - ``make signoff`` runs three configurations
+     - passed in run 018

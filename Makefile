@@ -136,11 +136,12 @@ design-check: $(SRAM_LIB)
 # SIGNOFF_ARGS=--release for a release run
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
-# then the same for the ECO on the release's layout
+# then the same for each ECO, with the clock leaf check's refusal of ECO 1's largest leaf
 signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB) final views pll-views
 	$(SIGNOFF_RUN) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory checks equivalence-routed drop-maps views-model-check; status=$$(( status | $$? )); \
-	$(MAKE) --no-print-directory eco-signoff; exit $$(( status | $$? ))
+	$(MAKE) --no-print-directory eco-signoff eco-leaves-broken eco-reset-x; status=$$(( status | $$? )); \
+	$(MAKE) --no-print-directory eco2-signoff; exit $$(( status | $$? ))
 
 # static drop of each supply net over the die, from the sign-off run's node voltages
 DROP_NETS := VDD VSS VDDPLL
@@ -182,7 +183,9 @@ reset-x:
 pll-model:
 	tests/unit/pll/run.sh
 
-# the first ECO on release 1.0; the make that cuts the ECO's views from its build folder leaves it out
+# the first ECO on release 1.0 and the second on release 1.1; the make that cuts an ECO's views from
+# its build folder leaves them out
 ifndef ECO_VIEWS_ONLY
 include eco/eco.mk
+include eco/eco2.mk
 endif

@@ -185,3 +185,8 @@ $(ECO_BUILD)/patch/vdec.v: $(ECO_BUILD)/patch/vdec.odb views/netlist.tcl
 eco-equivalence: $(ECO_BUILD)/final/vdec.v $(ECO_BUILD)/patch/vdec.v
 	checks/gate_copies --golden $(ECO_BUILD)/patch/vdec.v --candidate $(ECO_BUILD)/final/vdec.v
 	$(call equiv_netlist_recipe,$(ECO_BUILD)/equiv-routed,$(ECO_BUILD)/patch/vdec.v,$(ECO_BUILD)/final/vdec.v)
+
+# four-state reset check of the patched copy's RTL
+.PHONY: eco-reset-x
+eco-reset-x: $(ECO_DESIGN)
+	RESET_X_DESIGN=$(ECO_DESIGN) RESET_X_OUT=$(ECO_BUILD)/reset_x tools/reset_x_run

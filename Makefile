@@ -131,17 +131,26 @@ bench: $(SRAM_LIB)
 design-check: $(SRAM_LIB)
 	$(SIGNOFF_RUN) --only lock,design --out build/signoff-design
 
-# the whole sign-off on the final layout, then the project's own checks, the routed netlist's
-# equivalence and the drop maps
+# the whole sign-off of the release's layout and of each ECO's, the three runs side by side once every
+# layout and view is built, then the project's own checks on each layout, the routed netlists'
+# equivalence, the drop maps, the clock leaf check's refusal of ECO 1's largest leaf and the lead
+# check's refusal of the two earlier releases
 # SIGNOFF_ARGS=--release for a release run
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
-# then the same for each ECO, with the clock leaf check's refusal of ECO 1's largest leaf
 signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB) final views pll-views
-	$(SIGNOFF_RUN) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
+	@$(MAKE) --no-print-directory eco eco-views eco2 eco2-views $(ECO_BUILD)/synth/$(TOP).v
+	@mkdir -p build/signoff; start=$$(date +%s); \
+	$(SIGNOFF_RUN) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > build/signoff/$(TOP).log 2>&1 & release=$$!; \
+	$(ECO_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/$(ECO) > build/signoff/$(ECO).log 2>&1 & eco1=$$!; \
+	$(ECO2_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/$(ECO2) > build/signoff/$(ECO2).log 2>&1 & eco2=$$!; \
+	wait $$release; status=$$?; wait $$eco1; status=$$(( status | $$? )); wait $$eco2; status=$$(( status | $$? )); \
+	for name in $(TOP) $(ECO) $(ECO2); do grep -E '^(FAIL|OPEN) ' build/signoff/$$name.log; tail -1 build/signoff/$$name.log; done; \
+	echo "sign-off of the three layouts side by side: $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) --no-print-directory checks equivalence-routed drop-maps views-model-check; status=$$(( status | $$? )); \
-	$(MAKE) --no-print-directory eco-signoff eco-leaves-broken eco-reset-x; status=$$(( status | $$? )); \
-	$(MAKE) --no-print-directory eco2-signoff; exit $$(( status | $$? ))
+	$(MAKE) --no-print-directory eco-checks eco-equivalence eco-leaves-broken eco-reset-x; status=$$(( status | $$? )); \
+	$(MAKE) --no-print-directory eco2-checks eco2-equivalence eco2-views-model-check forwarded-clocks-broken; \
+	exit $$(( status | $$? ))
 
 # static drop of each supply net over the die, from the sign-off run's node voltages
 DROP_NETS := VDD VSS VDDPLL

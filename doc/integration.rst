@@ -13,8 +13,12 @@ Release 1.1 is release 1.0 with one functional ECO, the far-fetch cycle count
 ``FAR_FETCH_CYCLES`` at register 0x52. Pins, outline, power grid, clock tree
 and the placement of every release cell are unchanged. Its hand-off views are
 in ``handoff/vdec_eco1/`` and are cut from the ECO's layout by
-``make eco-views``. The figures in these notes are release 1.0's, except
-where the section on release 1.1 below gives the ECO's.
+``make eco-views``. Release 1.2 is release 1.1 with one clock ECO, which takes
+``clk_out_south`` from the trunk as ``clk_out_north`` is. Its views are in
+``handoff/vdec_eco2/`` and are cut by ``make eco2-views``. The Port timing
+section gives release 1.2's figures. The other figures in these notes are
+release 1.0's, except where the sections on releases 1.1 and 1.2 below give
+an ECO's.
 
 Pins
 ----
@@ -177,13 +181,16 @@ output holds until it. The minimum delay of every path from a port to its
 register, and from a register to its port, is met by the block at FF with 8 ps
 of hold uncertainty.
 
-The forwarded clocks leave the core clock tree at different depths. The
-table gives, at each corner, the latency from the PLL output to each clock
-output pin (early to late, with the 5% derates), the mean clock arrival at the
-registers behind that edge's ports, and the lead of the pin over that mean.
-The mean over every core register, which is the budgets' reference point, was
-263.8 ps at SS and 159.4 ps at FF. Figures are from the views of release 1.0
-(run 013) and are in ps.
+Both forwarded clocks leave the core clock tree at the trunk, ahead of its
+leaf buffers, so each pin leads the registers behind its own ports by about
+the tree's depth below the trunk. The table gives, at each corner, the
+latency from the PLL output to each pin (early to late, with the 5% derates),
+its spread, the mean clock arrival at the registers behind that edge's ports,
+and the lead of the pin's middle latency over that mean. The mean over every
+register of the core clock, which is the budgets' reference point, is 262.7,
+195.4 and 157.6 ps at SS, TT and FF, so the south port registers sit 5.3 to
+5.8 ps before it and the north ones 5.9 to 8.1 ps after it. Figures are from
+the views of release 1.2 (``handoff/vdec_eco2/``, run 017) and are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -191,51 +198,113 @@ The mean over every core register, which is the budgets' reference point, was
    * - corner
      - pin
      - latency at the pin
+     - spread
      - mean at the port registers
      - lead of the pin
    * - SS
      - ``clk_out_north``
-     - 115.3 to 131.8
-     - 267.0 (229 registers)
-     - 135.2 to 151.7
+     - 125.3 to 142.9
+     - 17.7
+     - 268.6 (229 registers)
+     - 134.5
    * - SS
      - ``clk_out_south``
-     - 254.9 to 305.5
-     - 254.9 (380 registers)
-     - -50.5 to 0.0
+     - 116.8 to 134.0
+     - 17.2
+     - 256.9 (380 registers)
+     - 131.5
    * - TT
      - ``clk_out_north``
-     - 88.9 to 101.1
-     - 201.6
-     - 100.5 to 112.7
+     - 96.3 to 109.5
+     - 13.1
+     - 202.7
+     - 99.8
    * - TT
      - ``clk_out_south``
-     - 186.7 to 221.4
-     - 188.3
-     - -33.1 to 1.6
+     - 82.9 to 94.9
+     - 11.9
+     - 189.7
+     - 100.8
    * - FF
      - ``clk_out_north``
-     - 74.3 to 84.0
-     - 164.9
-     - 80.9 to 90.6
+     - 80.3 to 90.7
+     - 10.4
+     - 165.7
+     - 80.2
    * - FF
      - ``clk_out_south``
-     - 148.4 to 174.8
-     - 151.3
-     - -23.5 to 3.0
+     - 64.0 to 72.8
+     - 8.8
+     - 152.3
+     - 83.8
 
-``clk_out_north`` leads the north port registers by about 140 ps at SS, so
-the chip should give the parser cluster's registers about that much insertion
-delay from the pin, its wire included, to see the edge with the block's.
-``clk_out_south`` arrives with the south port registers, so the memory
-fabric's own insertion delay makes its registers late against the block's by
-that much. The fabric's outputs lose that delay from their 445 ps budget, and
-its inputs gain it in setup but lose it in hold: the block's south outputs
-change as early as the minimum clock-to-output below after the pin's edge
-(35.0 ps at FF), so the chip must hold the fabric's insertion delay and hold
-time under that, or add delay on those paths. Whatever differs from these
-figures comes out of the port budgets and must be closed in the chip's own
-timing of the two interfaces.
+Each neighbour should give the registers of its own side of the interface
+an insertion delay from its pin, wire included, equal to that pin's lead, so
+that they see the edge with the block's port registers: about 135, 100 and
+80 ps at SS, TT and FF for the parser cluster from ``clk_out_north``, and
+about 132, 101 and 84 ps for the memory fabric from ``clk_out_south``.
+Whatever the chip's insertion differs from the lead comes out of the port
+budgets, and must stay within a range that the arcs below set at each
+corner. Its least value is the worst hold arc of the block's inputs less the
+neighbour's least clock-to-output, because the block's input registers need
+their data held that long after the pin's edge. Its greatest value is the
+block's least clock-to-output after the pin's edge less the neighbour's hold
+time, because that is when the block's outputs first change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - pin
+     - input hold after the pin's edge
+     - first output change after the pin's edge
+     - hold left at the outputs with the lead as insertion
+     - hold left at the inputs with the lead as insertion
+   * - SS
+     - ``clk_out_north``
+     - 30.0
+     - 278.9
+     - 144.4
+     - 104.5
+   * - SS
+     - ``clk_out_south``
+     - 59.7
+     - 249.8
+     - 118.3
+     - 71.8
+   * - TT
+     - ``clk_out_north``
+     - 32.7
+     - 193.6
+     - 93.8
+     - 67.1
+   * - TT
+     - ``clk_out_south``
+     - 56.2
+     - 179.2
+     - 78.4
+     - 44.6
+   * - FF
+     - ``clk_out_north``
+     - 30.8
+     - 144.9
+     - 64.7
+     - 49.4
+   * - FF
+     - ``clk_out_south``
+     - 51.7
+     - 138.7
+     - 54.9
+     - 32.1
+
+With the lead as insertion, the hold budgets of 0 ps keep at least 54.9 ps at
+the block's south outputs and 64.7 ps at its north outputs at FF, for the
+neighbour's own hold time and the spread of its tree. At its inputs the
+block's registers keep the lead less the input hold, 32.1 ps on the south
+side at FF, to which the neighbour's clock-to-output adds. The south inputs
+now need a neighbour insertion of at least about 52 ps at FF less that
+clock-to-output, where release 1.1's south pin, which trailed its registers,
+set no such floor.
 
 The timing models give the same relation per port, as setup and hold arcs of
 each input and clock-to-output arcs of each output against the rising edge at
@@ -252,24 +321,24 @@ interface, in ps against the pin's edge:
      - clock to output, max and min
    * - SS
      - north
-     - 290.1
-     - 42.2
-     - 407.0, 288.4
+     - 300.1
+     - 30.0
+     - 398.8, 278.9
    * - SS
      - south
-     - 368.0
-     - -79.7
-     - 321.0, 76.2
+     - 194.2
+     - 59.7
+     - 464.1, 249.8
    * - FF
      - north
-     - 142.8
-     - 37.5
-     - 210.2, 150.8
+     - 148.7
+     - 30.8
+     - 205.1, 144.9
    * - FF
      - south
-     - 191.9
-     - -33.0
-     - 168.1, 35.0
+     - 91.2
+     - 51.7
+     - 255.6, 138.7
 
 Resets
 ------
@@ -767,20 +836,25 @@ parentheses.
      - mean at the north port registers
      - mean at the south port registers
    * - SS
-     - 119.3 to 136.2 (115.3 to 131.8)
-     - 255.8 to 306.4 (254.9 to 305.5)
-     - 267.9 (267.0)
-     - 255.8 (254.9)
+     - 120.4 to 137.4 (115.3 to 131.8)
+     - 256.6 to 307.3 (254.9 to 305.5)
+     - 268.6 (267.0)
+     - 256.9 (254.9)
    * - TT
-     - 92.2 to 104.8 (88.9 to 101.1)
-     - 187.3 to 222.1 (186.7 to 221.4)
-     - 202.3 (201.6)
-     - 188.9 (188.3)
+     - 93.0 to 105.7 (88.9 to 101.1)
+     - 187.9 to 222.7 (186.7 to 221.4)
+     - 202.7 (201.6)
+     - 189.7 (188.3)
    * - FF
-     - 77.1 to 87.1 (74.3 to 84.0)
-     - 148.8 to 175.3 (148.4 to 174.8)
-     - 165.4 (164.9)
-     - 151.7 (151.3)
+     - 77.8 to 87.9 (74.3 to 84.0)
+     - 149.2 to 175.7 (148.4 to 174.8)
+     - 165.7 (164.9)
+     - 152.3 (151.3)
+
+In release 1.1, as in 1.0, ``clk_out_south`` trailed its port registers by
+10 to 25 ps, so the memory fabric's whole insertion delay came out of its
+hold on the block's south outputs, whose earliest change was 35.7 ps after
+the pin's edge at FF. Release 1.2 mends that.
 
 The 70 new flops are on the scan chains, which now hold 1,639 flops each and
 1,640 in chains 1 and 3. Nine flops joined each of chains 0 to 4 and 6, so
@@ -793,6 +867,48 @@ flop order of every chain.
 
 Hold at FF by sign-off is +12.0 ps in both modes, up from 3.7 ps, so the block
 now keeps 6 ps for flat chip timing.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one clock ECO. The buffer ahead of
+``clk_out_south``'s port buffer now hangs on the forwarded clock net that
+also drives ``clk_out_north``'s, instead of on a leaf of the register tree,
+so both pins are taken from the trunk as the plan intends. The change is in
+metal alone: every cell keeps its master and place, and only that net and
+the leaf that lost the buffer were routed again. Functions, registers, pins,
+power grid and scan chains are release 1.1's, and so is the scan file
+(``handoff/vdec_eco2/scan_chains.rst`` equals release 1.1's). The Port
+timing section gives release 1.2's forwarded clock figures.
+
+.. list-table:: Forwarded clock latency and lead, release 1.2 against 1.1, ps
+   :header-rows: 1
+
+   * - corner
+     - ``clk_out_north``
+     - lead
+     - ``clk_out_south``
+     - lead
+   * - SS
+     - 125.3 to 142.9 (120.4 to 137.4)
+     - 134.5 (139.7)
+     - 116.8 to 134.0 (256.6 to 307.3)
+     - 131.5 (-25.0)
+   * - TT
+     - 96.3 to 109.5 (93.0 to 105.7)
+     - 99.8 (103.4)
+     - 82.9 to 94.9 (187.9 to 222.7)
+     - 100.8 (-15.6)
+   * - FF
+     - 80.3 to 90.7 (77.8 to 87.9)
+     - 80.2 (82.8)
+     - 64.0 to 72.8 (149.2 to 175.7)
+     - 83.8 (-10.1)
+
+``clk_out_north`` is 2.5 to 5.5 ps later than in release 1.1, because its
+net now also carries the south branch. The chip's timing of the parser
+cluster's interface must take release 1.2's models, and the memory fabric's
+clock tree must be built to the south lead above, not to release 1.1's.
 
 What the chip must hold
 -----------------------
@@ -826,8 +942,17 @@ Not checked
        two timers (``make views-model-check``), which shows that their arcs
        are used, not that they equal flat timing
    * - hold inside the block in flat chip timing
-     - not run. The block's own hold margin at FF is 3.7 ps, and flat timing
-       can read a few ps less than the block alone
+     - not run. The block's own hold margin at FF is 12.0 ps in releases 1.1
+       and 1.2 (3.7 ps in 1.0), and flat timing can read a few ps less than
+       the block alone
+   * - the neighbours' insertion range at both of its ends
+     - the models were read in the small top with the forwarded clocks as
+       the block gives them, not with a neighbour's tree at the least and
+       greatest insertion of the Port timing section
+   * - coupling from ``clk_out_south``'s branch into the PLL
+     - since release 1.2 the branch crosses the PLL on M6 and M7, as other
+       signals do above its M1 to M5 blockage. The PLL has no model of its
+       sensitivity to such wires
    * - SRAM timing and power
      - the kit's SRAM has a typical view only, derated by 10%, and no layout,
        so every figure that rests on it is an estimate and the GDS holds

@@ -867,6 +867,16 @@ clock on its output port, a copy of ``core_clk`` in ``func`` and of
 ``scan_clk`` in ``shift``, and is timed as a forwarded clock. Both are taken
 from the trunk, ahead of the leaf buffers.
 
+In the layouts of releases 1.0 and 1.1 only ``clk_out_north`` is. The clock
+tree script keeps on the forwarded clock net a repeater that drives a port,
+but ``clk_out_south`` sits behind two buffers (one from synthesis, one port
+buffer), so its first buffer was taken for a register and hung on leaf 65 of
+the register tree (run 016). ECO 2 moves that buffer to the forwarded clock
+net on release 1.1's layout, which is release 1.2 (run 017). The script's
+rule is open for the next full layout: it should follow a chain of
+repeaters to the port. It stays as it is while ``make`` must rebuild release
+1.0.
+
 Two plain multiplexers select the clocks, the bypass multiplexer beside the
 PLL output (PLL or ``scan_clk``) and the ring multiplexer (``ring_clk`` or
 ``scan_clk``). Their select is ``scan_mode``, which is static. It changes only

@@ -42,7 +42,7 @@ foreach name $marked {
 }
 puts "image: [dict size $shown] nets drawn ([join [lsort [dict keys $shown]] {, }]), [llength $marked] cells marked"
 
-# the whole block, and the south pin's side of the PLL at six times the scale
+# the whole block, and the south pin's side of the PLL at three times the scale
 set box [$block getBBox]
 set resolution [expr {[ord::dbu_to_microns [$box getDX]] / $::env(IMAGE_WIDTH)}]
 save_image -resolution $resolution \
@@ -52,7 +52,7 @@ save_image -resolution $resolution \
     $::env(IMAGE_PNG)
 set center [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
 set height [ord::dbu_to_microns [$box getDY]]
-save_image -resolution [expr {$resolution / 6}] -area [list [expr {$center - $height / 2}] 0 [expr {$center + $height / 2}] $height] \
+save_image -resolution [expr {$resolution / 3}] -area [list [expr {$center - $height / 2}] 0 [expr {$center + $height / 2}] $height] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/M1 false} \

@@ -156,6 +156,25 @@ command's are marked (sign-off).
      - as run 014
      - 0 router markers, 0 DRC
      - 11,243 um2
+   * - 016 diagnosis of ``clk_out_south`` on release 1.1's layout
+     - 6373575
+     - the paths of both forwarded clocks on sign-off's parasitics; the lead
+       check fails on the south pin at every corner
+     - as run 015
+     -
+     -
+     -
+     -
+     -
+   * - 017 ECO 2, the south forwarded clock from the trunk
+     - 099bcdf (script in ``eco/``)
+     - SIGNOFF PASS with ``--record``; the lead check passes
+     - +36.9 ps (sign-off)
+     - 0
+     - +12.0 ps (FF, sign-off)
+     - no congestion stored by the ECO's incremental global route
+     - 0 router markers, 0 DRC
+     - 11,243 um2
 
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
@@ -164,4 +183,5 @@ tests for three mutant survivors, run 009 routing congestion and wire
 estimates, run 010 layout of the fixed outline, run 011 whole sign-off of the
 rebuilt layout, run 012 lockup latches ahead of the clock gates, run 013
 release 1.0, run 014 ECO 1 (the far-fetch cycle counter), run 015 release
-1.1.
+1.1, run 016 the diagnosis of the south forwarded clock, run 017 ECO 2 (the
+south forwarded clock taken from the trunk).

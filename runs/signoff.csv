@@ -39,3 +39,23 @@ vdec_eco1,setup_slack_ns,0.037009
 vdec_eco1,synth_cells,56994
 vdec_eco1,timed_endpoints,59215
 vdec_eco1,wire_length_um,668367
+vdec_eco2,bench_b_row_mb_cycles,54.89
+vdec_eco2,bench_bidir_mb_cycles,58.05
+vdec_eco2,bench_bidir_vector_latency,22
+vdec_eco2,bench_mb_cycles,29.66
+vdec_eco2,bench_p_row_mb_cycles,30.39
+vdec_eco2,bench_vector_latency,19
+vdec_eco2,cell_area_um2,11242.6
+vdec_eco2,core_area_um2,33059.2
+vdec_eco2,core_aspect,5.00532
+vdec_eco2,die_area_um2,35186.2
+vdec_eco2,excepted_endpoints,8245
+vdec_eco2,exceptions,18
+vdec_eco2,hold_slack_ns,0.012022
+vdec_eco2,max_delays_ns,1.8889
+vdec_eco2,period_ns,40
+vdec_eco2,power_mw,89.638
+vdec_eco2,setup_slack_ns,0.036891
+vdec_eco2,synth_cells,56994
+vdec_eco2,timed_endpoints,59215
+vdec_eco2,wire_length_um,668424

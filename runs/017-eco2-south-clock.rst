@@ -149,20 +149,20 @@ is judged on one extraction.
    * - nets rerouted
      - (ECO 1: 7,040)
      - 2 (``net384``, ``clknet_leaf_65_clock_tap_3_clock``)
-   * - setup WNS at SS, ``func`` and ``shift``
-     - +37.0, +201.6 ps
-     - +36.9, +201.6 ps
-   * - setup WNS at TT and FF, ``func``
-     - +169.3, +224.3 ps
-     - +169.3, +224.3 ps
-   * - hold WNS at FF, ``func`` and ``shift``
-     - +12.0, +12.0 ps
-     - +12.0, +12.0 ps
-   * - hold WNS at SS and TT, ``func``
-     - +39.2, +23.0 ps
-     - +39.2, +23.0 ps
+   * - setup WNS, ``func``, at SS, TT and FF
+     - +37.0, +169.3, +224.3 ps
+     - +36.9, +169.3, +224.3 ps
+   * - setup WNS, ``shift``, at SS, TT and FF
+     - +201.6, +463.9, +587.0 ps
+     - +201.6, +463.9, +587.0 ps
+   * - hold WNS, ``func``, at SS, TT and FF
+     - +39.2, +23.0, +12.0 ps
+     - +39.2, +23.0, +12.0 ps
+   * - hold WNS, ``shift``, at SS, TT and FF
+     - +39.2, +23.0, +12.0 ps
+     - +39.2, +23.0, +12.0 ps
    * - clock skew and port skew (sign-off)
-     - 76.8 ps (run 015); port skew not recorded there
+     - 76.8, 50.7 ps
      - 76.8, 50.7 ps
    * - insertion and skew at the registers (project's clock check)
      - 303 and 36 ps at SS, 185 and 29 ps at FF

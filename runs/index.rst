@@ -167,12 +167,22 @@ command's are marked (sign-off).
      -
      -
    * - 017 ECO 2, the south forwarded clock from the trunk
-     - 099bcdf (script in ``eco/``)
+     - 099bcdf and 96279d7 (script in ``eco/``)
      - SIGNOFF PASS with ``--record``; the lead check passes
      - +36.9 ps (sign-off)
      - 0
      - +12.0 ps (FF, sign-off)
      - no congestion stored by the ECO's incremental global route
+     - 0 router markers, 0 DRC
+     - 11,243 um2
+   * - 018 release 1.2
+     - 96279d7 (ECO 2 on release 1.1's layout)
+     - SIGNOFF PASS with the release bars on all three configurations, from
+       a clean checkout
+     - +36.9 ps (sign-off)
+     - 0
+     - +12.0 ps (FF, sign-off)
+     - as run 017
      - 0 router markers, 0 DRC
      - 11,243 um2
 
@@ -184,4 +194,4 @@ estimates, run 010 layout of the fixed outline, run 011 whole sign-off of the
 rebuilt layout, run 012 lockup latches ahead of the clock gates, run 013
 release 1.0, run 014 ECO 1 (the far-fetch cycle counter), run 015 release
 1.1, run 016 the diagnosis of the south forwarded clock, run 017 ECO 2 (the
-south forwarded clock taken from the trunk).
+south forwarded clock taken from the trunk), run 018 release 1.2.

@@ -183,3 +183,6 @@ reset-x:
 .PHONY: pll-model
 pll-model:
 	tests/unit/pll/run.sh
+
+# ECO 3 on release 2.0
+include eco/eco3.mk

@@ -576,7 +576,8 @@ These hold the datapath configuration in two sets. Each macroblock uses the set
 named in its header, so software writes the set that the next pictures will
 use while the current pictures run on the other. A set must not be written
 while ``SET_IN_FLIGHT`` counts a macroblock on it. Such a write takes effect at
-once and the affected macroblocks are then undefined.
+once and the affected macroblocks are then undefined. From release 2.1 on, it
+also sets ``SET_WRITE_CONFLICT``.
 
 Set s has base B = 0x10 + 0x20 s.
 
@@ -606,8 +607,10 @@ Set s has base B = 0x10 + 0x20 s.
        of 4, bits 9:8 ignored, so the chroma window starts on an even line)
    * - 0x50
      - ``CORE_STATUS``
-     - bit 0 ``SEQUENCE_MISMATCH`` (sticky, write 1 to clear), bits 15:8
-       ``SET_IN_FLIGHT`` of set 0, bits 23:16 of set 1 (read only)
+     - bit 0 ``SEQUENCE_MISMATCH`` (sticky, write 1 to clear), bit 1
+       ``SET_WRITE_CONFLICT`` (sticky, write 1 to clear, release 2.1 on; reads
+       0 before), bits 15:8 ``SET_IN_FLIGHT`` of set 0, bits 23:16 of set 1
+       (read only)
    * - 0x51
      - ``MB_COUNT``
      - macroblocks sent, modulo 2^32, read only
@@ -621,8 +624,19 @@ Both sets reset to the same values: filter phases 0 to 3 are (0, 64, 0, 0),
 the intra weights are the low 4x4 of the MPEG-2 default intra matrix (8 16 19
 22, 16 16 22 24, 19 22 26 27, 22 22 26 27), the non-intra weights are 16, and
 ``PICTURE_CONTROL`` is 0x1C00. Writes to a read-only bit are ignored. A
-macroblock counts in ``SET_IN_FLIGHT`` from the pairing of its streams until
-its last output beat leaves.
+macroblock paired in cycle t counts in ``SET_IN_FLIGHT`` from cycle t + 2
+until its last output beat leaves, because the accept is registered before it
+is counted.
+
+``SET_WRITE_CONFLICT`` is set by a write that the core takes in cycle t to an
+address of set s (B + 0 to B + 16) while ``SET_IN_FLIGHT`` of set s, as a read
+taken in cycle t would return it, is nonzero. It is seen by a read that the
+core takes in any later cycle, and the write itself still takes effect at
+once. The flag does not cover a macroblock paired in cycle t or t - 1: the
+intake takes its weights on the edge that ends its pairing cycle and the lanes
+read the filters while it runs, so a write in its pairing cycle or the next
+one can change it and leaves the flag clear. A write to ``CORE_STATUS`` with
+bit 1 high clears the flag, and bits 0 and 1 clear independently.
 
 The configuration sets keep their values over a warm reset and return to these
 values on a cold reset. ``CORE_STATUS``, ``MB_COUNT`` and ``FAR_FETCH_CYCLES``
@@ -737,7 +751,8 @@ Ordering and shared resources
    * - write to ``PLL_CONFIG`` while the PLL runs
      - refused, error returned, ``CONFIG_REFUSED`` set
    * - write to a configuration set while it is in flight
-     - not allowed. Software must wait until its ``SET_IN_FLIGHT`` is zero
+     - not allowed. Software must wait until its ``SET_IN_FLIGHT`` is zero.
+       From release 2.1 on, such a write sets ``SET_WRITE_CONFLICT``
    * - header and coefficient start beats with different sequence numbers
      - the stream that is behind loses whole macroblocks, and
        ``SEQUENCE_MISMATCH`` is set

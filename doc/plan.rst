@@ -1118,6 +1118,54 @@ the flops on the chains, and measures the largest distance from a register
 to its nearest group against 25 um. The starting utilization at the
 floorplan does not count the spares, which come later.
 
+Metal-only ECOs
+---------------
+
+A functional change on a routed release is made in metal alone with the
+spare groups. The change is an RTL patch in eco/, applied by make to a copy of
+the release's RTL, and its logic is mapped by hand onto spare gates and spare
+flops, written as a connection list in eco/. A line names an instance, a pin
+and the net that the pin goes onto. A spare's input leaves its group's tie net,
+a spare's output drives a net that the stage creates if it is new, and a
+design cell's pin moves from the net that its line names after ``from``. A
+design gate that the change leaves without loads stays in place with its
+output open. The mapping reuses nets of the release wherever one already
+carries a term of the new logic, each found by evaluating the netlist's cells
+on every value of the registers behind it.
+
+The metal-only stage runs on the release's routed database in three steps,
+each with a database or DEF of its own:
+
+#. Edit. The release's database is read and globally routed again with the
+   fill in place (``global_route -start_incremental``). The listed spares and
+   their groups' tie nets lose dont_touch, each line is applied after its
+   present net is confirmed, and the wires of every net that the list touches
+   are destroyed. ``global_route -end_incremental`` then routes the touched
+   nets, and its count of gcell edges over capacity is the step's figure. The
+   edited layout is written as DEF with the touched nets unrouted, with the
+   lists of touched nets and dont_touch objects.
+#. Route. A scratch session reads that DEF. Every net that the list does not
+   touch becomes special, its wires special wires of the same shapes, so the
+   router can neither move nor reroute it. The touched nets are routed
+   globally and in detail with the release's layers and adjustments, and the
+   session writes its DEF.
+#. Join. The touched nets' wiring from the scratch DEF replaces their
+   unrouted entries in the edited DEF, every other line of which is the
+   release's. The joined DEF is read into a new database, dont_touch is set
+   again on every object that had it in the release, the design rules are
+   checked on the whole layout, and the final database, DEF, netlist and
+   parasitics are written.
+
+With an empty list, the stage is the baseline of the release: it must change
+no wire, and its edit step's count of edges over capacity is the figure that
+an ECO on that release may not exceed. Setup, hold and slew on the new paths
+are met with the spares and wiring alone (a spare buffer or an inverter pair
+as a repeater or a delay, or a nearer group), since no cell can be placed.
+The sign-off configuration of an ECO freezes the release's placement, base
+layers, pins, outline and clock tree, and the supply layers M8 and M9 with
+their vias, and its goal on rerouted nets is the count of nets that the list
+touches.
+
 RTL freeze
 ----------
 

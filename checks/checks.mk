@@ -39,7 +39,8 @@ BROKEN_DIR := $(CHECKS_DIR)/broken
 .PHONY: checks-broken scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken \
   abstract-broken scan-chains-broken pll-views-broken
 checks-broken: scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken \
-  abstract-broken scan-chains-broken pll-views-broken spare-cells-broken pll-clock-wires-broken forwarded-clocks-broken
+  abstract-broken scan-chains-broken pll-views-broken spare-cells-broken spare-cells-unlisted-broken \
+  pll-clock-wires-broken forwarded-clocks-broken
 
 scan-shift-broken:
 	@mkdir -p $(BROKEN_DIR)
@@ -95,22 +96,31 @@ pll-views-broken:
 # spare cell groups of the final layout, or of the placed one: contents, tie-offs, floating outputs, scan chains and the reach of every
 # register
 SPARE_STAGE ?= final
-.PHONY: spare-cells spare-cells-placed spare-cells-broken
+SPARE_DEF ?= $(FLOW_BUILD)/$(SPARE_STAGE)/vdec.def
+# a metal-only ECO's connection list, with SPARE_DEF on the ECO's layout (eco/eco3.connections for ECO 3)
+SPARE_CONNECTIONS ?=
+.PHONY: spare-cells spare-cells-placed spare-cells-broken spare-cells-unlisted-broken
 spare-cells-placed: $(FLOW_BUILD)/place/vdec.def
 	@$(MAKE) --no-print-directory spare-cells SPARE_STAGE=place
 
 spare-cells:
 	@mkdir -p $(CHECKS_DIR)
-	@checks/spare_cells --def $(FLOW_BUILD)/$(SPARE_STAGE)/vdec.def $(addprefix --lef ,$(FLOW_LEFS)) \
-	  --chains $(FLOW_BUILD)/place/scan_chains.json > $(CHECKS_DIR)/spare_cells.log 2>&1; \
+	@checks/spare_cells --def $(SPARE_DEF) $(addprefix --lef ,$(FLOW_LEFS)) \
+	  --chains $(FLOW_BUILD)/place/scan_chains.json $(addprefix --connections ,$(SPARE_CONNECTIONS)) \
+	  > $(CHECKS_DIR)/spare_cells.log 2>&1; \
 	  status=$$?; grep -e '^FAIL' -e '^spare_cells: ' $(CHECKS_DIR)/spare_cells.log; exit $$status
-
 
 spare-cells-broken:
 	@mkdir -p $(BROKEN_DIR)
 	@checks/spare_cells --def $(CHECK_CASES)/spare_cells/broken.def $(addprefix --lef ,$(FLOW_LEFS)) --groups 3 4 \
 	  > $(BROKEN_DIR)/spare_cells.log 2>&1; \
 	  $(call refused,$(BROKEN_DIR)/spare_cells.log,^FAIL spare_1_buf Y drives reg_1 D ,a spare buffer that drives a register)
+
+spare-cells-unlisted-broken:
+	@mkdir -p $(BROKEN_DIR)
+	@checks/spare_cells --def $(CHECK_CASES)/spare_cells/unlisted.def $(addprefix --lef ,$(FLOW_LEFS)) --groups 3 4 \
+	  --connections $(CHECK_CASES)/spare_cells/unlisted.connections > $(BROKEN_DIR)/spare_cells_unlisted.log 2>&1; \
+	  $(call refused,$(BROKEN_DIR)/spare_cells_unlisted.log,^FAIL spare_1_inv_0 A is on net eco_nand$(comma) .*the connection list does not name it,a spare input on an ECO net that the list leaves out)
 
 # clock wires over the PLL in the routed layout; signal nets may cross it on M6 and M7
 .PHONY: pll-clock-wires pll-clock-wires-broken

@@ -19,12 +19,13 @@
 #   _015391_  a write that the core takes (write_access)
 #   _015921_  the register address is CORE_STATUS (0x50)
 #   net8957   the same, after a hold buffer
-#   _000032_  QN of u_ring.frame bit 25, the inverted write data bit 1
+#   net9028   write data bit 1 (u_ring.frame bit 25), after a hold buffer
 #   net3073   the core reset (core_reset, after the scan reset mux)
-#   _016006_  read data bit 1 of the register block before this change (read_value[1])
+#   _016005_  read data bit 1 of the register block before this change, inverted (read_value[1]
+#             low); its inverter _064288_ loses its loads and stays in place with its output open
 #   spare_20_flop_QN  the spare flop's output, which also feeds the next flop of its scan chain
 #
-# Groups used: 3 and 20, the two nearest the register block's status logic (10 gates, 1 flop).
+# Groups used: 3 and 20, the two nearest the register block's status logic (13 gates, 1 flop).
 
 # SET_IN_FLIGHT of set 0 is nonzero: bit 7, or any of bits 0 to 6
 spare_20_nand_0 A _000249_
@@ -43,12 +44,15 @@ spare_3_ao22 B1 _015392_
 spare_3_ao22 B2 eco3_busy1
 spare_3_ao22 Y eco3_conflict
 
-# a write taken to CORE_STATUS with bit 1 high clears the flag
+# a write taken to CORE_STATUS with bit 1 high clears the flag; the data bit comes after its hold
+# buffer, since in the scan mode it is launched by the ring clock's tree, about 90 ps ahead
 spare_3_nand_0 A _015391_
 spare_3_nand_0 B _015921_
 spare_3_nand_0 Y eco3_status_write_n
+spare_3_inv_0 A net9028
+spare_3_inv_0 Y eco3_data1_n
 spare_3_nor_0 A eco3_status_write_n
-spare_3_nor_0 B _000032_
+spare_3_nor_0 B eco3_data1_n
 spare_3_nor_0 Y eco3_clear
 
 # next state: set by a conflict, else held unless cleared, and cleared by any core reset
@@ -67,11 +71,16 @@ spare_20_flop D eco3_next
 spare_20_inv_0 A spare_20_flop_QN
 spare_20_inv_0 Y eco3_flag
 
-# read term: CORE_STATUS bit 1 joins read data bit 1 ahead of the read data register's load mux
-spare_20_ao22 A1 _016006_
-spare_20_ao22 A2 _016006_
-spare_20_ao22 B1 net8957
-spare_20_ao22 B2 eco3_flag
-spare_20_ao22 Y eco3_read1
+# read term: CORE_STATUS bit 1 joins read data bit 1 ahead of the read data register's load mux.
+# A NAND of the inverted read data takes the inverter's place, so the path through the read
+# multiplexer, the longest into this register, gains one gate's delay and no more
+spare_20_ao22 A1 net8957
+spare_20_ao22 A2 eco3_flag
+spare_20_ao22 Y eco3_status_read
+spare_20_inv_1 A eco3_status_read
+spare_20_inv_1 Y eco3_status_read_n
+spare_3_nand_1 A _016005_
+spare_3_nand_1 B eco3_status_read_n
+spare_3_nand_1 Y eco3_read1
 _064289_ A2 eco3_read1 from _016006_
 _064289_ A3 eco3_read1 from _016006_

@@ -3,13 +3,14 @@
 # which the bench, the mutants, coverage and the equivalence checks read. The layout is the
 # release's routed database with the connection list applied by the metal-only stage.
 ECO3 := vdec_eco3
+RELEASE_BUILD := build/$(TOP)
 ECO3_BUILD ?= build/$(ECO3)
 ECO3_COPY := $(ECO3_BUILD)/copy
 ECO3_PATCHES := eco/conflict_rtl.patch $(wildcard eco/conflict_bench.patch eco/conflict_model.patch)
 ECO3_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py)
 ECO3_DESIGN := $(ECO3_BUILD)/design.json
 ECO3_RTL_FILES := $(addprefix $(ECO3_COPY)/,$(RTL_FILES))
-ECO3_SIGNOFF = signoff run signoff/$(ECO3).toml -D build=$(FLOW_BUILD) -D eco=$(ECO3_BUILD) -j $(SIGNOFF_JOBS)
+ECO3_SIGNOFF = signoff run signoff/$(ECO3).toml -D build=build/$(TOP) -D eco=$(ECO3_BUILD) -j $(SIGNOFF_JOBS)
 
 .PHONY: eco3-copy eco3-synth eco3-bench eco3-early eco3-design-check
 eco3-copy: $(ECO3_DESIGN)
@@ -41,3 +42,177 @@ eco3-bench: $(ECO3_DESIGN) $(SRAM_LIB)
 
 eco3-design-check: $(ECO3_DESIGN) $(SRAM_LIB)
 	$(ECO3_SIGNOFF) --only lock,design --out $(ECO3_BUILD)/signoff-design
+
+# the layout rules stand only in the make that is not cutting the ECO's views
+ifneq ($(FLOW_BUILD),$(ECO3_BUILD))
+# the metal-only stage on release 2.0's routed database, in three steps and the final files; the
+# baseline is the same stage with an empty list, which must change no wire
+ECO3_THREADS := 8
+ECO3_RELEASE := $(RELEASE_BUILD)/final/vdec.odb
+ECO3_BASELINE := build/vdec_eco3_baseline
+METAL = FLOW_LEFS="$(FLOW_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(ECO3_THREADS)
+
+# $(call metal_stage,BUILD,LIST)
+define metal_stage
+$(eval $(call stamp_rule,$(1)/edit/inputs.sha256,$(ECO3_RELEASE) $(2) eco/metal.tcl flow/settings.tcl,))
+$(1)/edit/vdec.def: $(1)/edit/inputs.sha256
+	@echo "eco: edit $(1) with $(2)"
+	@$(METAL) ECO_STEP=edit FLOW_INPUT=$(ECO3_RELEASE) ECO_CONNECTIONS=$(2) FLOW_OUTPUT=$(1)/edit \
+	  $(PNR) eco/metal.tcl > $(1)/edit/log.txt 2>&1 || { tail -20 $(1)/edit/log.txt; rm -f $$@; exit 1; }
+	@grep '^eco:' $(1)/edit/log.txt
+
+$(eval $(call stamp_rule,$(1)/route/inputs.sha256,$(1)/edit/vdec.def $(1)/edit/touched.txt eco/metal.tcl flow/settings.tcl,))
+$(1)/route/vdec.def: $(1)/route/inputs.sha256
+	@echo "eco: route the touched nets of $(1)"
+	@$(METAL) ECO_STEP=route ECO_DEF=$(1)/edit/vdec.def ECO_TOUCHED=$(1)/edit/touched.txt FLOW_OUTPUT=$(1)/route \
+	  $(PNR) eco/metal.tcl > $(1)/route/log.txt 2>&1 || { tail -20 $(1)/route/log.txt; rm -f $$@; exit 1; }
+	@grep '^eco:' $(1)/route/log.txt
+
+$(eval $(call stamp_rule,$(1)/join/inputs.sha256,$(RELEASE_BUILD)/final/vdec.def $(1)/edit/vdec.def $(1)/route/vdec.def $(1)/edit/dont_touch.txt eco/splice_nets.py eco/metal.tcl,))
+$(1)/join/vdec.odb: $(1)/join/inputs.sha256
+	@echo "eco: join the routed nets of $(1)"
+	@python3 eco/splice_nets.py --release $(RELEASE_BUILD)/final/vdec.def --edited $(1)/edit/vdec.def \
+	  --routed $(1)/route/vdec.def --touched $(1)/edit/touched.txt --out $(1)/join/joined.def
+	@$(METAL) ECO_STEP=join ECO_DEF=$(1)/join/joined.def ECO_DONT_TOUCH=$(1)/edit/dont_touch.txt FLOW_OUTPUT=$(1)/join \
+	  $(PNR) eco/metal.tcl > $(1)/join/log.txt 2>&1 || { tail -20 $(1)/join/log.txt; rm -f $$@; exit 1; }
+	@grep '^eco:' $(1)/join/log.txt
+endef
+
+$(eval $(call metal_stage,$(ECO3_BUILD),eco/eco3.connections))
+$(eval $(call metal_stage,$(ECO3_BASELINE),eco/baseline.connections))
+
+.PHONY: eco3-edit eco3-route eco3-join eco3-baseline
+eco3-edit: $(ECO3_BUILD)/edit/vdec.def
+eco3-route: $(ECO3_BUILD)/route/vdec.def
+eco3-join: $(ECO3_BUILD)/join/vdec.odb
+
+# the baseline changes no wire: its joined DEF is the release's
+eco3-baseline: $(ECO3_BASELINE)/join/vdec.odb
+	@cmp $(ECO3_BASELINE)/join/vdec.def $(RELEASE_BUILD)/final/vdec.def \
+	  && echo "eco: the baseline's DEF equals release 2.0's, and $$(cat $(ECO3_BASELINE)/edit/overflow.txt) gcell edges are over capacity on its incremental global routes"
+
+# the final database, netlist, parasitics and timing of ECO 3, as the release's final stage writes them
+$(eval $(call stamp_rule,$(ECO3_BUILD)/final/inputs.sha256,$(ECO3_BUILD)/join/vdec.odb eco/final.tcl $(FLOW_COMMON) flow/netlist.tcl flow/vt.tcl flow/reports.tcl,))
+$(ECO3_BUILD)/final/vdec.def $(ECO3_BUILD)/final/vdec.v &: $(ECO3_BUILD)/final/inputs.sha256
+	@echo "eco: final files of $(ECO3_BUILD)"
+	@FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$(FLOW_LIBS)" FLOW_FAST_LIBS="$(FLOW_FAST_LIBS)" FLOW_SDC=$(FLOW_SDC) \
+	FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) FLOW_THREADS=$(ECO3_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_INPUT=$(ECO3_BUILD)/join/vdec.odb FLOW_OUTPUT=$(ECO3_BUILD)/final \
+	  $(PNR) eco/final.tcl > $(ECO3_BUILD)/final/log.txt 2>&1 || { tail -20 $(ECO3_BUILD)/final/log.txt; exit 1; }
+	@grep -E '^(eco|final):' $(ECO3_BUILD)/final/log.txt || true
+
+$(ECO3_BUILD)/final/gds-inputs.sha256: flow-force $(ECO3_BUILD)/final/vdec.def flow/gds.py
+	@sha256sum $(ECO3_BUILD)/final/vdec.def flow/gds.py $(GDS_CELLS) $(FLOW_LEFS) $(PLATFORM_DIR)/KLayout/asap7.lyt > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO3_BUILD)/final/vdec.gds: $(ECO3_BUILD)/final/gds-inputs.sha256
+	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd design=$(ECO3_BUILD)/final/vdec.def \
+	  -rd lefs="$(FLOW_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty="$(GDS_EMPTY)" -rd top=vdec -rd out=$@.new \
+	  > $(ECO3_BUILD)/final/gds.log 2>&1 || { tail -20 $(ECO3_BUILD)/final/gds.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@grep '^gds:' $(ECO3_BUILD)/final/gds.log
+
+.PHONY: eco3 eco3-final
+eco3-final: $(ECO3_BUILD)/final/vdec.def
+eco3: $(ECO3_BUILD)/final/vdec.gds eco3-baseline
+
+endif
+
+# hand-off views of ECO 3, cut by the release's view rules from the ECO's build folder; with no
+# layout stages named, the layout's files there are taken as they are, and the scan chains are the
+# release's
+$(ECO3_BUILD)/place/scan_chains.json: $(RELEASE_BUILD)/place/scan_chains.json
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: eco3-views
+eco3-views: $(ECO3_BUILD)/final/vdec.gds $(ECO3_BUILD)/final/vdec.v $(ECO3_BUILD)/place/scan_chains.json
+	@$(MAKE) --no-print-directory views FLOW_BUILD=$(ECO3_BUILD) FLOW_STAGES=
+
+# equivalence of ECO 3 in the release's two steps: the release's placed netlist with the connection
+# list applied against the patched copy's RTL, with scan_en at 0, then ECO 3's routed netlist against
+# that one, register by register, after the rule on copied clock gates
+ECO3_PLACED_NETLIST := $(ECO3_BUILD)/placed/vdec.v
+ECO3_NAMED_NETLIST := $(ECO3_BUILD)/placed/vdec_named.v
+ECO3_FLAG_REGISTER := spare_20_flop=u_regs.set_write_conflict$$_SDFFE_PP0P_
+$(ECO3_PLACED_NETLIST) $(ECO3_NAMED_NETLIST) &: $(PLACED_NETLIST) $(ROUTED_NETLIST) eco/eco3.connections eco/placed_netlist.py \
+  checks/netlist.py
+	@mkdir -p $(@D)
+	python3 eco/placed_netlist.py --placed $(PLACED_NETLIST) --routed $(ROUTED_NETLIST) \
+	  --connections eco/eco3.connections --out $(ECO3_PLACED_NETLIST) \
+	  --rename '$(ECO3_FLAG_REGISTER)' --renamed-out $(ECO3_NAMED_NETLIST)
+
+.PHONY: eco3-equivalence
+eco3-equivalence: RTL_FILES := $(ECO3_RTL_FILES)
+eco3-equivalence: $(ECO3_BUILD)/final/vdec.v $(ECO3_BUILD)/synth/$(TOP).v $(ECO3_PLACED_NETLIST)
+	$(call equiv_recipe,$(ECO3_BUILD)/equiv,$(ECO3_NAMED_NETLIST),$(ECO3_BUILD)/synth/stages)
+	checks/gate_copies --golden $(ECO3_PLACED_NETLIST) --candidate $(ECO3_BUILD)/final/vdec.v
+	$(call equiv_netlist_recipe,$(ECO3_BUILD)/equiv-routed,$(ECO3_PLACED_NETLIST),$(ECO3_BUILD)/final/vdec.v)
+
+# every project check of release 2.0's layout on ECO 3's: each reads the ECO's files, the scan
+# chains are the release's, and the spare check reads the connection list
+ECO3_CHECKS := $(ECO3_BUILD)/checks
+ECO3_SIGNOFF_OUT := build/signoff/$(ECO3)
+ECO3_CHAINS := $(ECO3_BUILD)/place/scan_chains.json
+ECO3_LAYOUT_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO3_BUILD) FLOW_STAGES= SPARE_CONNECTIONS=eco/eco3.connections
+.PHONY: eco3-checks eco3-reset-x eco3-drop-maps eco3-views-model-check
+eco3-checks: $(ECO3_BUILD)/final/vdec.v $(ECO3_CHAINS)
+	@mkdir -p $(ECO3_CHECKS)
+	@status=0; \
+	$(CHECK_TOOLS) checks/scan_shift --netlist $(ECO3_BUILD)/final/vdec.v --chains $(ECO3_CHAINS) \
+	  --work $(ECO3_CHECKS)/scan_shift > $(ECO3_CHECKS)/scan_shift.log 2>&1 || status=1; tail -1 $(ECO3_CHECKS)/scan_shift.log; \
+	$(CHECK_TOOLS) checks/clock_tree --db $(ECO3_BUILD)/final/vdec.odb --work $(ECO3_CHECKS)/clock_tree \
+	  > $(ECO3_CHECKS)/clock_tree.log 2>&1 || status=1; tail -1 $(ECO3_CHECKS)/clock_tree.log; \
+	checks/slvt_share --netlist $(ECO3_BUILD)/final/vdec.v > $(ECO3_CHECKS)/slvt_share.log 2>&1 || status=1; \
+	  tail -1 $(ECO3_CHECKS)/slvt_share.log; \
+	checks/vddpll_drop --run $(ECO3_SIGNOFF_OUT) > $(ECO3_CHECKS)/vddpll_drop.log 2>&1 || status=1; \
+	  tail -1 $(ECO3_CHECKS)/vddpll_drop.log; \
+	for check in spare-cells pll-clock-wires clock-leaves forwarded-clocks; do \
+	  $(ECO3_LAYOUT_MAKE) $$check || status=1; \
+	done; exit $$status
+
+# four-state reset check of the patched copy's RTL
+eco3-reset-x: $(ECO3_DESIGN)
+	RESET_X_DESIGN=$(ECO3_DESIGN) RESET_X_OUT=$(ECO3_BUILD)/reset_x tools/reset_x_run
+
+# static drop of each supply net, from ECO 3's sign-off run
+eco3-drop-maps:
+	@$(MAKE) --no-print-directory drop-maps SIGNOFF_OUT=$(ECO3_SIGNOFF_OUT)
+
+# ECO 3's timing models in a small top, in both timers
+eco3-views-model-check:
+	@$(ECO3_LAYOUT_MAKE) views-model-check
+
+# hand-off views of ECO 3: the large ones compressed, each again only when its view changed; the LEF
+# is release 2.0's
+ECO3_HANDOFF_BUILT := $(ECO3_BUILD)/handoff
+ECO3_HANDOFF := handoff/$(ECO3)
+ECO3_HANDOFF_XZ := vdec.gds vdec.v vdec_ss.spef vdec_tt.spef vdec_ff.spef
+ECO3_HANDOFF_PLAIN := vdec.lef vdec_ss.lib vdec_tt.lib vdec_ff.lib scan_chains.rst scan_chains.json sdc/func.sdc sdc/shift.sdc
+.PHONY: eco3-handoff-built eco3-handoff
+eco3-handoff-built: eco3-views
+	@mkdir -p $(ECO3_HANDOFF_BUILT)/sdc
+	@for view in $(ECO3_HANDOFF_PLAIN); do cp $(ECO3_BUILD)/views/$$view $(ECO3_HANDOFF_BUILT)/$$view || exit 1; done
+	@for view in $(ECO3_HANDOFF_XZ); do \
+	  sum=$$(sha256sum < $(ECO3_BUILD)/views/$$view); \
+	  if [ -f $(ECO3_HANDOFF_BUILT)/$$view.xz ] && [ "$$sum" = "$$(cat $(ECO3_HANDOFF_BUILT)/$$view.sha256 2>/dev/null)" ]; then \
+	    continue; \
+	  fi; \
+	  { xz -6 -T1 -c $(ECO3_BUILD)/views/$$view > $(ECO3_HANDOFF_BUILT)/$$view.xz \
+	    && echo "$$sum" > $(ECO3_HANDOFF_BUILT)/$$view.sha256; } & \
+	done; wait
+	@for view in $(ECO3_HANDOFF_XZ); do \
+	  test "$$(sha256sum < $(ECO3_BUILD)/views/$$view)" = "$$(cat $(ECO3_HANDOFF_BUILT)/$$view.sha256)" \
+	    || { echo "eco: $$view.xz was not written"; exit 1; }; \
+	done
+	@echo "eco: hand-off views of ECO 3 in $(ECO3_HANDOFF_BUILT)"
+
+eco3-handoff: eco3-handoff-built
+	@mkdir -p $(ECO3_HANDOFF)/sdc
+	@for view in $(ECO3_HANDOFF_PLAIN) $(addsuffix .xz,$(ECO3_HANDOFF_XZ)); do \
+	  cp $(ECO3_HANDOFF_BUILT)/$$view $(ECO3_HANDOFF)/$$view || exit 1; \
+	done
+
+# all that ECO 3's sign-off run reads
+.PHONY: eco3-signoff-inputs
+eco3-signoff-inputs: $(ECO3_DESIGN) $(ECO3_BUILD)/synth/$(TOP).v eco3 eco3-handoff-built

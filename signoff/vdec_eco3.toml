@@ -18,9 +18,12 @@ gds = "$layout/vdec.gds"
 # stays, and the supply layers M8 and M9 and the vias that reach them keep every shape
 [frozen]
 start = "$build/final/vdec.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "ECO 3 adds SET_WRITE_CONFLICT, CORE_STATUS bit 1, on spare gates and the spare flop of spare groups 3 and 20 of release 2.0, which are rewired in metal alone; the spare flop already hangs on its clock tap and its scan chain, so the tree and the base layers are release 2.0's"
+except = ["spare_3_inv_0", "spare_3_nand_0", "spare_3_nand_1", "spare_3_nor_0", "spare_3_nor_1", "spare_3_ao22",
+  "spare_20_inv_0", "spare_20_inv_1", "spare_20_nand_0", "spare_20_nand_1", "spare_20_nor_0", "spare_20_nor_1",
+  "spare_20_ao22", "spare_20_flop", "_064289_"]
+reason = "ECO 3 adds SET_WRITE_CONFLICT, CORE_STATUS bit 1, on spare gates and the spare flop of spare groups 3 and 20 of release 2.0, which are rewired in metal alone; the spare flop already hangs on its clock tap and its scan chain, so the tree and the base layers are release 2.0's; the connections that change are exactly those of the 14 spares and the read data multiplexer _064289_ that the connection list names"
 
 # the ECO's own targets
 [[goal]]
@@ -65,6 +68,33 @@ min = 0.006
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006
+
+# hand-off views of ECO 3, committed and rebuilt from its layout by make eco3-handoff; the GDS, the
+# netlist and the parasitics are compressed
+[[rebuilt]]
+committed = "handoff/vdec_eco3/vdec_*.lib"
+built = "$eco/handoff/vdec_*.lib"
+
+[[rebuilt]]
+committed = "handoff/vdec_eco3/*.xz"
+built = "$eco/handoff/*.xz"
+
+[[rebuilt]]
+committed = "handoff/vdec_eco3/scan_chains.*"
+built = "$eco/handoff/scan_chains.*"
+
+[[rebuilt]]
+committed = "handoff/vdec_eco3/sdc/*.sdc"
+built = "$eco/handoff/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/vdec_eco3/vdec.lef"
+built = "$eco/handoff/vdec.lef"
+
+# the abstract is release 2.0's, byte for byte
+[[rebuilt]]
+committed = "handoff/vdec.lef"
+built = "$eco/views/vdec.lef"
 
 # the PLL's views, written again by their generator into the release's build folder
 [[rebuilt]]

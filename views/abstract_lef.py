@@ -108,8 +108,32 @@ def check(size, pins, settings):
     return failures, len(signal)
 
 
+def supplies_last(body):
+    """Signal pins in the layout's order, then the supplies in a fixed order, since a database read
+    back from DEF lists its supply pins first."""
+    blocks, order, head, tail = {}, [], [], []
+    name = None
+    for line in body:
+        words = line.split()
+        if name is None and words[:1] == ["PIN"] and len(words) > 1:
+            name = words[1]
+            order.append(name)
+            blocks[name] = []
+        if name is not None:
+            blocks[name].append(line)
+            if words == ["END", name]:
+                name = None
+        elif order:
+            tail.append(line)
+        else:
+            head.append(line)
+    signals = [pin for pin in order if pin not in SUPPLIES]
+    supplies = [pin for pin in SUPPLIES if pin in blocks]
+    return head + [line for pin in signals + supplies for line in blocks[pin]] + tail
+
+
 def write(kept, size, path):
-    body = kept[:-2]
+    body = supplies_last(kept[:-2])
     obstruction = ["  OBS"]
     for layer in OBSTRUCTED:
         obstruction += [f"    LAYER {layer} ;", f"      RECT 0 0 {size[0]:g} {size[1]:g} ;"]

@@ -147,7 +147,8 @@ signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB) final views pll-views eco3-signoff-in
 	echo "sign-off runs: $$(( $$(date +%s) - start )) s"; \
 	$(MAKE) --no-print-directory checks reset-x equivalence-routed drop-maps views-model-check checks-broken \
 	  clock-leaves-broken equivalence-routed-broken views-model-check-broken; status=$$(( status | $$? )); \
-	$(MAKE) --no-print-directory eco3-checks eco3-reset-x eco3-equivalence eco3-drop-maps eco3-views-model-check; \
+	$(MAKE) --no-print-directory eco3-checks eco3-reset-x eco3-equivalence eco3-drop-maps eco3-views-model-check \
+	  eco3-equivalence-broken eco3-paths eco3-images; \
 	exit $$(( status | $$? ))
 
 # static drop of each supply net over the die, from the sign-off run's node voltages

@@ -216,3 +216,56 @@ eco3-handoff: eco3-handoff-built
 # all that ECO 3's sign-off run reads
 .PHONY: eco3-signoff-inputs
 eco3-signoff-inputs: $(ECO3_DESIGN) $(ECO3_BUILD)/synth/$(TOP).v eco3 eco3-handoff-built
+
+# pictures of ECO 3: the spares used and the touched nets' wires, over the block and around the groups
+ECO3_IMAGES := $(ECO3_BUILD)/final/eco3.png $(ECO3_BUILD)/final/eco3_detail.png
+.PHONY: eco3-images
+eco3-images: $(ECO3_IMAGES)
+$(ECO3_IMAGES) &: $(ECO3_BUILD)/final/vdec.def $(ECO3_BUILD)/edit/touched.txt eco/eco3.connections eco/metal_image.tcl
+	FLOW_LEFS="$(FLOW_LEFS)" IMAGE_DEF=$(abspath $<) IMAGE_TOUCHED=$(ECO3_BUILD)/edit/touched.txt \
+	IMAGE_CONNECTIONS=eco/eco3.connections IMAGE_PNG=$(abspath $(ECO3_BUILD)/final/eco3.png) \
+	IMAGE_DETAIL_PNG=$(abspath $(ECO3_BUILD)/final/eco3_detail.png) IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit eco/metal_image.tcl > $(ECO3_BUILD)/final/image.log 2>&1 \
+	  || { tail -20 $(ECO3_BUILD)/final/image.log; exit 1; }
+	@grep '^image:' $(ECO3_BUILD)/final/image.log
+
+# the paths through the used spares on sign-off's parasitics: setup at SS and hold at FF, in each mode
+ECO3_PATHS := $(ECO3_BUILD)/paths
+.PHONY: eco3-paths
+eco3-paths: $(ECO3_BUILD)/final/vdec.def
+	@mkdir -p $(ECO3_PATHS)
+	@for run in func:ss:max:SS shift:ss:max:SS func:ff:min:FF shift:ff:min:FF; do \
+	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; rest=$${rest#*:}; side=$${rest%%:*}; spef=$${rest#*:}; \
+	  libs="$(FLOW_LIBS)"; if [ $$corner = ff ]; then libs="$(FLOW_FAST_LIBS)"; fi; \
+	  FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$$libs" \
+	  FLOW_SDC=constraints/$$mode.sdc FLOW_THREADS=4 PLATFORM_DIR=$(PLATFORM_DIR) FLOW_OUTPUT=$(ECO3_PATHS) \
+	  FLOW_INPUT=$(ECO3_BUILD)/final/vdec.odb ECO_SPEF=$(ECO3_SIGNOFF_OUT)/parasitics/$$spef.spef ECO_SIDE=$$side \
+	  ECO_CONNECTIONS=eco/eco3.connections ECO_REPORT=$(ECO3_PATHS)/$${mode}_$$corner.tsv \
+	    $(PNR) eco/new_paths.tcl > $(ECO3_PATHS)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO3_PATHS)/$${mode}_$$corner.log; exit 1; }; \
+	  echo "$$mode $$corner: $$(grep '^eco:' $(ECO3_PATHS)/$${mode}_$$corner.log)"; \
+	done
+
+# the list with the read term's address decode taken from the write strobe, which the check against
+# the RTL must refuse; the check ends without a proof (exit 2) rather than with a trace, which counts
+# as a failure as any answer but a proof does
+ECO3_BROKEN := $(ECO3_BUILD)/broken
+.PHONY: eco3-equivalence-broken eco3-equivalence-broken-run
+eco3-equivalence-broken-run: RTL_FILES := $(ECO3_RTL_FILES)
+eco3-equivalence-broken-run: $(ECO3_BUILD)/synth/$(TOP).v $(PLACED_NETLIST) $(ROUTED_NETLIST)
+	@mkdir -p $(ECO3_BROKEN)
+	sed 's/^spare_20_ao22 A1 net8957$$/spare_20_ao22 A1 _015391_/' eco/eco3.connections > $(ECO3_BROKEN)/eco3.connections
+	@! cmp -s eco/eco3.connections $(ECO3_BROKEN)/eco3.connections || { echo "the list has no line to change"; exit 1; }
+	python3 eco/placed_netlist.py --placed $(PLACED_NETLIST) --routed $(ROUTED_NETLIST) \
+	  --connections $(ECO3_BROKEN)/eco3.connections --out $(ECO3_BROKEN)/vdec.v \
+	  --rename '$(ECO3_FLAG_REGISTER)' --renamed-out $(ECO3_BROKEN)/vdec_named.v
+	$(call equiv_recipe,$(ECO3_BROKEN)/equiv,$(ECO3_BROKEN)/vdec_named.v,$(ECO3_BUILD)/synth/stages)
+
+eco3-equivalence-broken:
+	@if $(MAKE) --no-print-directory eco3-equivalence-broken-run > $(ECO3_BUILD)/equivalence_broken.log 2>&1; then \
+	  cat $(ECO3_BUILD)/equivalence_broken.log; echo "the check passed a list with the read term's decode wrong"; exit 1; \
+	fi
+	@grep -q 'Verdict: .*(exit [12])' $(ECO3_BUILD)/equivalence_broken.log \
+	  || { tail -5 $(ECO3_BUILD)/equivalence_broken.log; echo "the check failed for another reason"; exit 1; }
+	@grep 'Verdict' $(ECO3_BUILD)/equivalence_broken.log
+	@echo "the check refused the list with the read term's decode wrong, as it must"

@@ -894,3 +894,187 @@ These cases were worked through and gave no finding:
 * The lock and the ECO files leaving main. The lock and design checks pass on
   the commit that folds the sources, and the ECOs' rows stay in this table as
   history.
+
+Release 2.1: ECO 3 in metal alone
+---------------------------------
+
+Release 2.1 adds ``SET_WRITE_CONFLICT`` to release 2.0 as ECO 3, on spare
+gates and a spare flop rewired in metal alone. Two reviews worked cases
+through it. The first reviewer, given the requirements, the plan with its
+section on release 2.1, release 2.0 as it landed and the sign-off command's
+notes on frozen checks and ECOs, worked through the plan by reading (D1 to
+D5). A second reviewer with no part in the change, given the requirements,
+the plan, the interface specification, the RTL patch, the connection list,
+the planned stage and the sign-off configuration, worked cases through the
+mapping and the stage by reading and by measurements on release 2.0's
+routed layout (E1 to E10). The second review came back while the stage's
+first drafts were being tried, and found the first connection list's timing
+misses (E4) as the trial runs did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - The project's spare check fails the ECO's layout by construction.
+       Every spare input moved off its tie net and every loaded spare output
+       is a failure of the check as release 2.0 wrote it.
+     - high
+     - The spare check reads the ECO's connection list, requires exactly the
+       listed pins off their tie nets and every other spare tied with its
+       output open, and reports the cells used and left in each group.
+     - the spare check on release 2.0 with an empty list and on ECO 3 with
+       its list, and a must-fail case with an unlisted spare connected
+     - passed: 0 used on release 2.0, 14 used and 346 left on ECO 3, and the
+       unlisted spare refused (runs 023 and 024)
+   * - D2
+     - The spares are dont_touch, so the stage stops at its first
+       reconnection.
+     - medium
+     - The stage clears dont_touch on the listed spares and their groups'
+       tie nets, and after routing sets it again on every object that had it
+       in the release.
+     - the stage's log and the spare check
+     - passed: the flag cleared for the list and set again on all 475
+       instances and nets (run 023)
+   * - D3
+     - Writes go unflagged for two cycles after pairing, not one, because
+       the accept is registered before it is counted.
+     - medium
+     - The interface specification states that a macroblock paired in cycle
+       t counts from cycle t + 2, and that the flag does not cover writes in
+       the pairing cycle or the next.
+     - bench writes in the pairing cycle, the next and the first counted
+       cycle, expected clear, clear and set
+     - passed: on each set, reads placed by a binary search find the first
+       counted cycle, and writes placed in the pairing cycle, the next and the
+       first counted cycle leave the flag clear, clear and set (bench run
+       ``config_sets``, run 024)
+   * - D4
+     - The overflow goal had no figure to compare with, since an incremental
+       route is not a full one.
+     - medium
+     - The baseline is the stage run on release 2.0's database with an
+       empty list, which must change no wire, and ECO 3 adds no edge over
+       capacity to it.
+     - both runs' global-route figures in the ECO's run record
+     - passed: the baseline's DEF equals release 2.0's, and both read 1 edge
+       over capacity (run 023)
+   * - D5
+     - Nothing held the wiring of untouched nets, clock wires included.
+     - medium
+     - The touched nets are routed in a session where every other net is
+       special, and their wiring is joined into the release's DEF, whose
+       other statements are checked equal to the release's. The goal on
+       rerouted nets is the count that the list touches.
+     - ``nets_rerouted`` in ECO 3's sign-off run, the PLL clock-wire check
+       and the lead check on its layout
+     - passed: 29 nets rerouted against 29 touched, both checks pass with
+       release 2.0's figures (runs 023 and 024)
+   * - E1
+     - The goal of 25 rerouted nets counts the first list; the second
+       touches 29, so sign-off would fail.
+     - high
+     - The goal is the edit step's count of touched nets, 29.
+     - ``nets_rerouted`` in ECO 3's sign-off run
+     - passed: 29 (run 024)
+   * - E2
+     - The project's checks cannot run on the ECO's layout: they default to
+       release 2.0's folder, and the ECO has no placed stage for the scan
+       chain file.
+     - high
+     - Make targets run every check on the ECO's netlist, database, DEF and
+       parasitics with the release's chain file and the connection list; the
+       four-state reset check reads the patched copy; an equivalence of the
+       ECO's own takes the place of the routed one.
+     - the checks' logs, which name the ECO's files, and the must-fail cases
+     - passed (runs 023 and 024)
+   * - E3
+     - The bench never sets the flag, since the patches for the bench and
+       model did not exist yet and the released bench rewrites only the
+       idle set.
+     - high
+     - Bench and model patches test the flag as the plan lists.
+     - the bench, mutants and coverage on the patched copy
+     - passed: 12 of 12 bench runs, every drawn mutant caught, 99.86% of
+       lines and 99.51% of branches; the four changed runs fail on release
+       2.0's RTL, each reading the flag 0 where 1 is due (run 024)
+   * - E4
+     - The first connection list misses hold by 4.6 ps in the scan mode and
+       leaves about 2 ps of setup into the read data register.
+     - medium
+     - The second list takes write data bit 1 behind its hold buffer and
+       puts a NAND in the read multiplexer inverter's place.
+     - the goals on setup at SS and hold at FF, and the paths through the
+       used spares
+     - passed: +40.4 ps setup and +20.2 ps hold through the spares on
+       sign-off's parasitics (runs 022 and 023)
+   * - E5
+     - The read term costs about 88 ps of the read multiplexer's path, not
+       one gate's delay as the list's comment said.
+     - low
+     - The comment gives the cost, and the margin is accepted.
+     - the paths through the used spares
+     - passed: 40.4 ps left, above the block's 36.1 ps (run 023)
+   * - E6
+     - The stage has no fallback when the scratch route fails: reused nets
+       are rerouted whole among held wires, the scratch global route ran
+       without allowing congestion, and a touched pin without access stops
+       the join.
+     - medium
+     - The scratch global route allows congestion and the join judges the
+       router's markers on the whole layout. A bounded list of released
+       neighbour nets was not written.
+     - the join's marker count and sign-off's DRC
+     - open: ECO 3 routed with no marker, but no fallback exists for a list
+       that does not
+   * - E7
+     - The ECO's views cannot be built without a placed stage, and no
+       configuration holds its views or its abstract against release 2.0's.
+     - medium
+     - The ECO's views take the release's chain file, and ECO 3's
+       configuration holds its views and holds its abstract equal to
+       release 2.0's committed one.
+     - ``rebuilt`` in ECO 3's sign-off run
+     - passed (run 024)
+   * - E8
+     - A name with escaped brackets in the list of dont_touch objects would
+       lose its backslashes when the join reads it back.
+     - low
+     - The join splits each line at its first space only.
+     - none: release 2.0 has no dont_touch object with a bracket in its
+       name
+     - fixed by reading, not exercised
+   * - E9
+     - The clock trunk's M6 and M7 wires in release 2.0 are of default width
+       (the router tapered every segment of ``clock_spine_clock`` and
+       ``core_clock_root``), not at the double width and spacing that the
+       plan and the tree script's rule ask for; ECO nets cross the spine.
+     - low
+     - For ECO 3, the lead check and the clock checks on its layout. For
+       the trunk, a later base layout.
+     - the lead check on ECO 3's layout
+     - passed for ECO 3 (leads as release 2.0's); the trunk's width is open
+       against release 2.0
+   * - E10
+     - The frozen check could prove that no connection changed but the
+       listed ones.
+     - low
+     - The frozen table also keeps the netlist, except the 14 listed spares
+       and the read multiplexer ``_064289_``, with a reason.
+     - ``frozen`` in ECO 3's sign-off run
+     - passed: 15 changes allowed, every exception used (run 024)
+
+These cases were worked through and gave no finding: each reused net's
+function on every value of its inputs; the whole mapping against the RTL
+patch over 20,000 random states, resets and both modes included; the spare
+flop's clock leaf, synchronous reset and place on its chain; hold and setup
+of every new path from the core and ring registers; the load added to the
+set-enable nets, which keep 152 and 165 ps at the clock gates' enables; the
+frozen table's layers; the DEF round trip of the PLL's blockages and its
+supply; and pin access over the spare rows.

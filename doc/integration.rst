@@ -681,7 +681,8 @@ Hand-off views
 the scan file into ``handoff/``. The sign-off run compares each committed copy
 with the one just built, and passes only if they agree (the timing models
 within 1% or 0.5 ps). The copies in ``handoff/`` are those of release 2.0
-(run 020). The views of releases 1.0 to 1.2 are rebuilt from their own
+(run 020), and ``handoff/vdec_eco3/`` holds release 2.1's (section Release
+2.1). The views of releases 1.0 to 1.2 are rebuilt from their own
 commits (see the README).
 
 .. list-table::
@@ -870,9 +871,10 @@ the nets it needs and its output to its loads, and routes only those nets
 again. A spare flop is already clocked and on its chain, so a register added
 by an ECO keeps full scan: its D moves to the new logic and its QN may drive
 functional loads besides the next scan input. The scan file names each spare
-flop's chain and position. The ECO scripts in ``eco/`` copy changed cones,
-repair hold on sign-off's parasitics and write the final files; an ECO on
-release 2.0 brings its own script that uses the spares.
+flop's chain and position. The metal-only stage in ``eco/`` takes a
+connection list, rewires the listed spares and pins, and routes only the
+nets that the list touches while every other wire stays as it was; ECO 3
+(section Release 2.1) is its first use.
 
 Changes from release 1.2
 ------------------------
@@ -894,6 +896,107 @@ Changes from release 1.2
   keep-out's north-east corner.
 * Hold at FF by sign-off is at least 6 ps in both modes, as in releases 1.1
   and 1.2.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with ECO 3, a change in metal alone:
+``CORE_STATUS`` bit 1 is ``SET_WRITE_CONFLICT`` (interface specification,
+section Core-domain registers). The flag is built from spare cells of groups
+3 and 20, rewired in metal from the connection list ``eco/eco3.connections``
+by the metal-only stage (plan, section Metal-only ECOs). No cell was added,
+removed, moved or resized, and the fill is release 2.0's.
+
+.. list-table:: What changes for the chip
+   :header-rows: 1
+
+   * - view
+     - release 2.1 against release 2.0
+   * - pins, outline and abstract
+     - unchanged; ``handoff/vdec.lef`` serves both releases, and sign-off
+       holds the abstract cut from release 2.1's layout equal to it byte for
+       byte
+   * - base layers and M8, M9 with their vias
+     - unchanged
+   * - M1 to M7 and the vias between them
+     - the wiring of 29 nets, about 500 um in all, most of it on M5 to M7;
+       the wiring of every other net is release 2.0's
+   * - netlist
+     - 15 cells change connections (14 spares and the read multiplexer
+       ``_064289_``) and 13 nets are new; the spare flop ``spare_20_flop``
+       holds the flag, and ``_064288_`` drives nothing
+   * - SPEF
+     - the 29 nets and the coupling of their neighbours
+   * - timing models
+     - every arc within 0.5 ps of release 2.0's except the input
+       ``hdr_data[2]``, whose setup and hold arcs move by up to 2.6 ps at SS
+       (1.7 ps at TT, 1.2 ps at FF) where new wires run beside its path; the
+       forwarded clocks' arcs are release 2.0's within 0.05 ps
+   * - scan chains
+     - unchanged; the spare flop that holds the flag keeps its place on
+       chain 6 as flop 132 of the scan file
+   * - GDS
+     - ``handoff/vdec_eco3/vdec.gds.xz``
+
+The views of release 2.1 are in ``handoff/vdec_eco3/``: the abstract, the
+timing models at SS, TT and FF, the scan file, the SDC of each mode, and,
+compressed with xz, the GDS, the netlist and the SPEF of each corner (the
+three SPEF files are one extraction, since one set of RC rules serves every
+corner). ECO 3's sign-off run holds each equal to the one built from its
+layout.
+
+.. list-table:: Spare cells used by ECO 3 and left
+   :header-rows: 1
+
+   * - group
+     - used
+     - left
+   * - 3
+     - ``inv_0``, ``nand_0``, ``nand_1``, ``nor_0``, ``nor_1``, ``ao22``
+     - ``inv_1``, ``buf``, ``flop``
+   * - 20
+     - ``inv_0``, ``inv_1``, ``nand_0``, ``nand_1``, ``nor_0``, ``nor_1``,
+       ``ao22``, ``flop``
+     - ``buf``
+   * - 0 to 2, 4 to 19, 21 to 39
+     - none
+     - all nine cells of each
+
+Of the 360 spare cells that can be used (the tie cells aside), 14 are used
+and 346 are left, among them 39 spare flops.
+
+Sign-off's clock figures
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``clock_skew_ns`` and ``clock_latency_ns`` are the largest
+spread and the largest mean arrival over every clock, mode and corner. Both
+come from ``scan_clk`` in the ``shift`` mode at SS, which reaches the ring
+node's registers through the ring clock's tree and the core's through the
+core clock's tree, about 90 ps later. The core clock in ``func`` mode is the
+one that the chip times.
+
+.. list-table:: Clock arrival at the register clock pins, from sign-off's timing of release 2.1 (run 024)
+   :header-rows: 1
+
+   * - clock, mode, corner
+     - sinks
+     - mean arrival
+     - spread (earliest to latest)
+   * - ``scan_clk``, ``shift``, SS
+     - 13,169
+     - 417.0 ps (``clock_latency_ns``)
+     - 103.3 ps (``clock_skew_ns``), 346.4 to 449.7 ps
+   * - ``core_clk``, ``func``, SS
+     - 12,968
+     - 272.6 ps
+     - 48.0 ps, 244.8 to 292.8 ps
+   * - ``ring_clk``, ``func``, SS
+     - 201
+     - 257.3 ps
+     - 20.7 ps
+
+Release 2.0's figures are the same within 0.2 ps (103.1 ps spread and 417
+ps mean for ``scan_clk``, run 020).
 
 What the chip must hold
 -----------------------
@@ -951,3 +1054,19 @@ Not checked
        fault coverage were not analysed
    * - dynamic drop and electromigration
      - only static drop was analysed, and the kit gives no current limits
+   * - mutants of the flag logic of release 2.1
+     - none of sign-off's drawn mutants fell in the flag's logic. Six
+       variants made by hand (flag set a cycle early and late, the other
+       set's count, no reset, cleared by bit 0, cleared by any write with bit
+       1 high) were each caught by the patched bench, the last after writes
+       of all ones to ``MB_COUNT`` and ``FAR_FETCH_CYCLES`` were added; the
+       variants are not kept in the repository
+   * - a write in the first core cycle after ``PLL_CONTROL`` and cold resets
+     - the ring node refuses a core access until it sees the core out of
+       reset, so the bench tests the earliest write that the node serves
+       after each of these resets (found to one ring cycle), not the first
+       core cycle
+   * - the clock trunk's width
+     - release 2.0's trunk wires on M6 and M7 are of default width, not the
+       double width and spacing that the plan names (design review, E9);
+       the clock checks and the lead check pass on both releases

@@ -1150,11 +1150,12 @@ each with a database or DEF of its own:
    globally and in detail with the release's layers and adjustments, and the
    session writes its DEF.
 #. Join. The touched nets' wiring from the scratch DEF replaces their
-   unrouted entries in the edited DEF, every other line of which is the
-   release's. The joined DEF is read into a new database, dont_touch is set
-   again on every object that had it in the release, the design rules are
-   checked on the whole layout, and the final database, DEF, netlist and
-   parasitics are written.
+   unrouted entries in the edited DEF, every other net statement of which
+   must equal the release's, or the step stops. The joined DEF is read into
+   a new database, dont_touch is set again on every object that had it in
+   the release, the router's rule check runs on the whole layout and must
+   find nothing, and the final database, DEF, netlist and parasitics are
+   written.
 
 With an empty list, the stage is the baseline of the release: it must change
 no wire, and its edit step's count of edges over capacity is the figure that
@@ -1163,8 +1164,17 @@ are met with the spares and wiring alone (a spare buffer or an inverter pair
 as a repeater or a delay, or a nearer group), since no cell can be placed.
 The sign-off configuration of an ECO freezes the release's placement, base
 layers, pins, outline and clock tree, and the supply layers M8 and M9 with
-their vias, and its goal on rerouted nets is the count of nets that the list
-touches.
+their vias, and its netlist except the cells that the list names. Its goal
+on rerouted nets is the count of nets that the list touches.
+
+The ECO is proved equal to its patched RTL in the release's two steps. The
+release's placed netlist with the list applied (a net that the placed
+netlist lacks is traced back through the buffers added after placement) is
+proved equal to the patched RTL with ``scan_en`` at 0, in a copy where the
+spare flop that holds a new register takes that register's name, since the
+check pairs registers by name or behaviour and finds no partner for a
+renamed one. The ECO's routed netlist is then proved equal to the placed one
+register by register.
 
 RTL freeze
 ----------

@@ -112,9 +112,19 @@ $(ECO3_BUILD)/final/vdec.gds: $(ECO3_BUILD)/final/gds-inputs.sha256
 	@mv $@.new $@
 	@grep '^gds:' $(ECO3_BUILD)/final/gds.log
 
-.PHONY: eco3 eco3-final
+.PHONY: eco3 eco3-final eco3-goal-check
 eco3-final: $(ECO3_BUILD)/final/vdec.def
-eco3: $(ECO3_BUILD)/final/vdec.gds eco3-baseline
+eco3: $(ECO3_BUILD)/final/vdec.gds eco3-baseline eco3-goal-check
+
+# the sign-off goal on rerouted nets is the count of nets that the list touches
+ECO3_CONFIG ?= signoff/$(ECO3).toml
+eco3-goal-check: $(ECO3_BUILD)/join/vdec.odb
+	@touched=$$(grep -c . $(ECO3_BUILD)/edit/touched.txt); \
+	goal=$$(awk '/figure = "nets_rerouted"/ {found = 1} found && /^max/ {print $$3; exit}' $(ECO3_CONFIG)); \
+	if [ "$$touched" != "$$goal" ]; then \
+	  echo "eco: the list touches $$touched nets, and $(ECO3_CONFIG) allows $${goal:-no count of} rerouted nets"; exit 1; \
+	fi; \
+	echo "eco: the list touches $$touched nets, the goal's count"
 
 endif
 
@@ -183,8 +193,8 @@ eco3-drop-maps:
 eco3-views-model-check:
 	@$(ECO3_LAYOUT_MAKE) views-model-check
 
-# hand-off views of ECO 3: the large ones compressed, each again only when its view changed; the LEF
-# is release 2.0's
+# hand-off views of ECO 3: the large ones compressed, each again only when its view changed, and the
+# parasitics without the header lines that name the extraction's program; the LEF is release 2.0's
 ECO3_HANDOFF_BUILT := $(ECO3_BUILD)/handoff
 ECO3_HANDOFF := handoff/$(ECO3)
 ECO3_HANDOFF_XZ := vdec.gds vdec.v vdec_ss.spef vdec_tt.spef vdec_ff.spef
@@ -198,7 +208,8 @@ eco3-handoff-built: eco3-views
 	  if [ -f $(ECO3_HANDOFF_BUILT)/$$view.xz ] && [ "$$sum" = "$$(cat $(ECO3_HANDOFF_BUILT)/$$view.sha256 2>/dev/null)" ]; then \
 	    continue; \
 	  fi; \
-	  { xz -6 -T1 -c $(ECO3_BUILD)/views/$$view > $(ECO3_HANDOFF_BUILT)/$$view.xz \
+	  case $$view in *.spef) strip='1,20{s/^\*PROGRAM .*/*PROGRAM ""/;s/^\*VERSION .*/*VERSION ""/}';; *) strip='';; esac; \
+	  { sed -e "$$strip" $(ECO3_BUILD)/views/$$view | xz -6 -T1 > $(ECO3_HANDOFF_BUILT)/$$view.xz \
 	    && echo "$$sum" > $(ECO3_HANDOFF_BUILT)/$$view.sha256; } & \
 	done; wait
 	@for view in $(ECO3_HANDOFF_XZ); do \

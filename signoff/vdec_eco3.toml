@@ -42,11 +42,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the connection list touches 25 nets: 10 new ones, 13 nets of the design whose pins change, among
+# the connection list touches 29 nets: 13 new ones, 14 nets of the design whose pins change, among
 # them the spare flop's output, and the tie nets of groups 3 and 20
 [[goal]]
 figure = "nets_rerouted"
-max = 25
+max = 29
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"

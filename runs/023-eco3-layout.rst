@@ -43,6 +43,10 @@ M7, 90 um on M4 and 13 um on M2 and M3, with pin patches on M1. Two pictures,
 drawn by ``make eco3-images``, show the 14 spares used (marked) and the
 touched nets' wires alone.
 
+.. image:: 023-eco3-layout.png
+   :width: 700
+   :alt: ECO 3's wires over the whole block
+
 .. image:: 023-eco3-detail.png
    :width: 400
    :alt: spare groups 3 and 20 with ECO 3's wires

@@ -215,6 +215,38 @@ command's are marked (sign-off).
      - as run 020
      - 0 router markers, 0 DRC
      - 11,267 um2
+   * - 022 ECO 3 mapping
+     - 8acf073, 8546faa
+     - first list met no goal (+10.0 ps setup, +4.0 ps hold in ``shift``);
+       second list of 13 gates and the flop met both
+     - +26.6 ps (flow)
+     - 0
+     - +14.6 ps (FF, flow)
+     - as release 2.0
+     - 0 router markers
+     - 11,267 um2
+   * - 023 ECO 3 layout
+     - 7aca567
+     - the stage's baseline changes no wire; ECO 3 reroutes 29 nets, adds
+       no edge over capacity; equivalence, project checks and a sign-off
+       trial pass
+     - +36.1 ps (sign-off)
+     - 0
+     - +13.3 ps (FF, sign-off)
+     - 1 gcell edge, the baseline's
+     - 0 router markers
+     - 11,267 um2
+   * - 024 release 2.1 sign-off
+     - this release's commit
+     - ``vdec`` SIGNOFF PASS; ``vdec_eco3`` SIGNOFF PASS with ``--record``
+       after the goal of E1 and the committed views; every project check
+       passes on both layouts
+     - +36.1 ps (sign-off)
+     - 0
+     - +13.3 ps (FF, sign-off)
+     - 1 gcell edge, the baseline's
+     - 0 router markers, 0 DRC
+     - 11,267 um2
 
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
@@ -225,4 +257,6 @@ rebuilt layout, run 012 lockup latches ahead of the clock gates, run 013
 release 1.0, run 014 ECO 1 (the far-fetch cycle counter), run 015 release
 1.1, run 016 the diagnosis of the south forwarded clock, run 017 ECO 2 (the
 south forwarded clock taken from the trunk), run 018 release 1.2, run 019
-release 2.0's layout, run 020 release 2.0's sign-off, run 021 release 2.0.
+release 2.0's layout, run 020 release 2.0's sign-off, run 021 release 2.0,
+run 022 ECO 3's mapping onto spare cells, run 023 ECO 3's metal-only stage,
+its baseline, equivalence and checks, run 024 release 2.1's sign-off.

@@ -59,3 +59,23 @@ vdec_eco2,setup_slack_ns,0.036891
 vdec_eco2,synth_cells,56994
 vdec_eco2,timed_endpoints,59215
 vdec_eco2,wire_length_um,668424
+vdec_eco3,bench_b_row_mb_cycles,54.89
+vdec_eco3,bench_bidir_mb_cycles,58.05
+vdec_eco3,bench_bidir_vector_latency,22
+vdec_eco3,bench_mb_cycles,29.66
+vdec_eco3,bench_p_row_mb_cycles,30.39
+vdec_eco3,bench_vector_latency,19
+vdec_eco3,cell_area_um2,11267.4
+vdec_eco3,core_area_um2,33059.2
+vdec_eco3,core_aspect,5.00532
+vdec_eco3,die_area_um2,35186.2
+vdec_eco3,excepted_endpoints,8305
+vdec_eco3,exceptions,18
+vdec_eco3,hold_slack_ns,0.013281
+vdec_eco3,max_delays_ns,1.8889
+vdec_eco3,period_ns,40
+vdec_eco3,power_mw,90.4058
+vdec_eco3,setup_slack_ns,0.036113
+vdec_eco3,synth_cells,56778
+vdec_eco3,timed_endpoints,59543
+vdec_eco3,wire_length_um,669252

@@ -101,6 +101,22 @@ parasitics, one mode and corner a session. The worst through any used spare:
      - +389.2 ps, through ``spare_3_ao22``
      - +20.2 ps, through ``spare_3_nand_0`` into ``spare_20_flop``
 
+The worst path through the spares is the read multiplexer's, from a ring
+node register of the address under the crossing's 888.9 ps bound, with the
+spare NAND in the inverter's old place (``eco3-paths``, the tail of
+``func_ss.tsv.path``)::
+
+      6.1   50.7   38.0  717.5 v _064287_/Y (AND4x1_ASAP7_75t_SL)
+      4.4   79.2   60.2  777.7 ^ spare_3_nand_1/Y (NAND2x1_ASAP7_75t_R)
+      0.7   18.6   36.2  813.9 ^ _064289_/Y (AO32x1_ASAP7_75t_SL)
+            18.6    0.0  814.0 ^ u_regs.register_read_data[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+                   888.9  888.9   max_delay
+                   -34.5  854.4   library setup time
+                           40.4   slack (MET)
+
+The longest path from a core register, through a set register's bit and the
+same NAND, keeps +354.1 ps.
+
 The block's worst setup and hold are release 2.0's (+36.1 ps at SS, +13.3 ps
 at FF in both modes, run 024).
 

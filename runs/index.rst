@@ -237,7 +237,7 @@ command's are marked (sign-off).
      - 0 router markers
      - 11,267 um2
    * - 024 release 2.1 sign-off
-     - this release's commit
+     - cf94231
      - ``vdec`` SIGNOFF PASS; ``vdec_eco3`` SIGNOFF PASS with ``--record``
        after the goal of E1 and the committed views; every project check
        passes on both layouts

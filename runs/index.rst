@@ -247,6 +247,17 @@ command's are marked (sign-off).
      - 1 gcell edge, the baseline's
      - 0 router markers, 0 DRC
      - 11,267 um2
+   * - 025 release 2.1
+     - 6675749
+     - SIGNOFF PASS of ``vdec`` and ``vdec_eco3`` with the release bars from
+       a clean checkout; every project check passes on both layouts; CI 12
+       of 12
+     - +36.1 ps (sign-off)
+     - 0
+     - +13.3 ps (FF, sign-off)
+     - as run 023
+     - 0 router markers, 0 DRC
+     - 11,267 um2
 
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
@@ -259,4 +270,5 @@ release 1.0, run 014 ECO 1 (the far-fetch cycle counter), run 015 release
 south forwarded clock taken from the trunk), run 018 release 1.2, run 019
 release 2.0's layout, run 020 release 2.0's sign-off, run 021 release 2.0,
 run 022 ECO 3's mapping onto spare cells, run 023 ECO 3's metal-only stage,
-its baseline, equivalence and checks, run 024 release 2.1's sign-off.
+its baseline, equivalence and checks, run 024 release 2.1's sign-off, run
+025 release 2.1.

@@ -793,8 +793,10 @@ in die coordinates, as in run 016.
        half of its loads.
      - the trial's sign-off run with ``[frozen]`` base_layers except the two
        spares, equiv, routing, DRC and hold at FF, and its record in runs/
-     - open: no metal-only stage or trial spare ECO was written for
-       release 2.0
+     - open for release 2.0, which had no such stage; closed by release
+       2.1, whose metal-only stage (``eco/metal.tcl``) rewired 14 spares of
+       ECO 3 on release 2.0's routed layout, with its empty-list baseline as
+       the trial that changes no wire, and signed off (runs 023 to 025)
    * - C8
      - A flow that meets its own hold margins can end under the +6 ps goal, and
        a late repair costs the overflow goal. The route stage aims hold at 10

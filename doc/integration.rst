@@ -936,14 +936,15 @@ removed, moved or resized, and the fill is release 2.0's.
      - unchanged; the spare flop that holds the flag keeps its place on
        chain 6 as flop 132 of the scan file
    * - GDS
-     - ``handoff/vdec_eco3/vdec.gds.xz``
+     - built by ``make eco3-views`` into ``build/vdec_eco3/views/vdec.gds``
 
-The views of release 2.1 are in ``handoff/vdec_eco3/``: the abstract, the
-timing models at SS, TT and FF, the scan file, the SDC of each mode, and,
-compressed with xz, the GDS, the netlist and the SPEF of each corner (the
-three SPEF files are one extraction, since one set of RC rules serves every
-corner). ECO 3's sign-off run holds each equal to the one built from its
-layout.
+The committed views of release 2.1 are in ``handoff/vdec_eco3/``: the
+abstract, the timing models at SS, TT and FF, the scan file and the SDC of
+each mode. ECO 3's sign-off run holds each equal to the one built from its
+layout. The GDS, the netlist and the SPEF of each corner are built by
+``make eco3-views`` into ``build/vdec_eco3/views/`` and are not committed
+(the three SPEF files are one extraction, since one set of RC rules serves
+every corner).
 
 .. list-table:: Spare cells used by ECO 3 and left
    :header-rows: 1

@@ -193,40 +193,20 @@ eco3-drop-maps:
 eco3-views-model-check:
 	@$(ECO3_LAYOUT_MAKE) views-model-check
 
-# hand-off views of ECO 3: the large ones compressed, each again only when its view changed, the
-# parasitics without the header lines that name the extraction's program, and the GDS with its dates
-# set to zero, since the merge writes the time into it; the LEF is release 2.0's
+# hand-off views of ECO 3 that stay committed: the abstract, timing models, constraints and scan
+# chains; the GDS, netlist and parasitics are built into the ECO's views folder and never committed
 ECO3_HANDOFF_BUILT := $(ECO3_BUILD)/handoff
 ECO3_HANDOFF := handoff/$(ECO3)
-ECO3_HANDOFF_XZ := vdec.gds vdec.v vdec_ss.spef vdec_tt.spef vdec_ff.spef
 ECO3_HANDOFF_PLAIN := vdec.lef vdec_ss.lib vdec_tt.lib vdec_ff.lib scan_chains.rst scan_chains.json sdc/func.sdc sdc/shift.sdc
 .PHONY: eco3-handoff-built eco3-handoff
 eco3-handoff-built: eco3-views
 	@mkdir -p $(ECO3_HANDOFF_BUILT)/sdc
 	@for view in $(ECO3_HANDOFF_PLAIN); do cp $(ECO3_BUILD)/views/$$view $(ECO3_HANDOFF_BUILT)/$$view || exit 1; done
-	@python3 scripts/gds_fixed_dates.py $(ECO3_BUILD)/views/vdec.gds $(ECO3_HANDOFF_BUILT)/vdec.gds
-	@for view in $(ECO3_HANDOFF_XZ); do \
-	  sum=$$(cat $(ECO3_BUILD)/views/$$view scripts/gds_fixed_dates.py | sha256sum); \
-	  if [ -f $(ECO3_HANDOFF_BUILT)/$$view.xz ] && [ "$$sum" = "$$(cat $(ECO3_HANDOFF_BUILT)/$$view.sha256 2>/dev/null)" ]; then \
-	    continue; \
-	  fi; \
-	  { if [ $${view##*.} = spef ]; then \
-	      sed -e '1,20{s/^\*PROGRAM .*/*PROGRAM ""/;s/^\*VERSION .*/*VERSION ""/}' $(ECO3_BUILD)/views/$$view; \
-	    elif [ $${view##*.} = gds ]; then \
-	      cat $(ECO3_HANDOFF_BUILT)/vdec.gds; \
-	    else \
-	      cat $(ECO3_BUILD)/views/$$view; \
-	    fi | xz -6 -T1 > $(ECO3_HANDOFF_BUILT)/$$view.xz && echo "$$sum" > $(ECO3_HANDOFF_BUILT)/$$view.sha256; } & \
-	done; wait
-	@for view in $(ECO3_HANDOFF_XZ); do \
-	  test "$$(cat $(ECO3_BUILD)/views/$$view scripts/gds_fixed_dates.py | sha256sum)" = "$$(cat $(ECO3_HANDOFF_BUILT)/$$view.sha256)" \
-	    || { echo "eco: $$view.xz was not written"; exit 1; }; \
-	done
-	@echo "eco: hand-off views of ECO 3 in $(ECO3_HANDOFF_BUILT)"
+	@echo "eco: hand-off views of ECO 3 in $(ECO3_HANDOFF_BUILT), with its GDS, netlist and parasitics in $(ECO3_BUILD)/views"
 
 eco3-handoff: eco3-handoff-built
 	@mkdir -p $(ECO3_HANDOFF)/sdc
-	@for view in $(ECO3_HANDOFF_PLAIN) $(addsuffix .xz,$(ECO3_HANDOFF_XZ)); do \
+	@for view in $(ECO3_HANDOFF_PLAIN); do \
 	  cp $(ECO3_HANDOFF_BUILT)/$$view $(ECO3_HANDOFF)/$$view || exit 1; \
 	done
 

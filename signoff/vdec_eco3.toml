@@ -69,15 +69,10 @@ min = 0.006
 figure = "hold_slack_ns"
 min = 0.006
 
-# hand-off views of ECO 3, committed and rebuilt from its layout by make eco3-handoff; the GDS, the
-# netlist and the parasitics are compressed
+# hand-off views of ECO 3, committed and rebuilt from its layout by make eco3-handoff
 [[rebuilt]]
 committed = "handoff/vdec_eco3/vdec_*.lib"
 built = "$eco/handoff/vdec_*.lib"
-
-[[rebuilt]]
-committed = "handoff/vdec_eco3/*.xz"
-built = "$eco/handoff/*.xz"
 
 [[rebuilt]]
 committed = "handoff/vdec_eco3/scan_chains.*"

@@ -130,25 +130,19 @@ bench: $(SRAM_LIB)
 design-check: $(SRAM_LIB)
 	$(SIGNOFF_RUN) --only lock,design --out build/signoff-design
 
-# the whole sign-off of release 2.0 and of ECO 3 side by side, then the project's own checks on both
-# layouts, the routed netlists' equivalence, the drop maps, the views' model checks and each check's
+# the whole sign-off, then the project's own checks on the layout, the routed netlist's equivalence,
+# the drop maps, the views' model checks, the metal-only stage's empty-list baseline and each check's
 # must-fail case
 # SIGNOFF_ARGS=--release for a release run
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_ARGS ?=
-signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB) final views pll-views eco3-signoff-inputs
+signoff: $(SYNTH_DIR)/$(TOP).v $(SRAM_LIB) final views pll-views
 	@mkdir -p build/signoff; start=$$(date +%s); \
-	$(SIGNOFF_RUN) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > build/signoff/$(TOP).log 2>&1 & release=$$!; \
-	$(ECO3_SIGNOFF) $(SIGNOFF_ARGS) --out $(ECO3_SIGNOFF_OUT) > build/signoff/$(ECO3).log 2>&1 & eco3=$$!; \
-	wait $$release; status=$$?; wait $$eco3; status=$$(( status | $$? )); \
-	for run in $(TOP) $(ECO3); do \
-	  grep -E '^(FAIL|OPEN) ' build/signoff/$$run.log; tail -1 build/signoff/$$run.log; \
-	done; \
-	echo "sign-off runs: $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) --no-print-directory checks reset-x equivalence-routed drop-maps views-model-check checks-broken \
-	  clock-leaves-broken equivalence-routed-broken views-model-check-broken; status=$$(( status | $$? )); \
-	$(MAKE) --no-print-directory eco3-checks eco3-reset-x eco3-equivalence eco3-drop-maps eco3-views-model-check \
-	  eco3-equivalence-broken eco3-paths eco3-images; \
+	$(SIGNOFF_RUN) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > build/signoff/$(TOP).log 2>&1; status=$$?; \
+	grep -E '^(FAIL|OPEN) ' build/signoff/$(TOP).log; tail -1 build/signoff/$(TOP).log; \
+	echo "sign-off run: $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory checks reset-x equivalence-routed drop-maps views-model-check metal-baseline \
+	  checks-broken clock-leaves-broken equivalence-routed-broken views-model-check-broken; \
 	exit $$(( status | $$? ))
 
 # static drop of each supply net over the die, from the sign-off run's node voltages
@@ -167,7 +161,7 @@ place-check: $(PLACED_DEF)
 	  openroad -no_init -no_splash -exit scripts/check_placed.tcl
 
 # what CI runs: each step on its own, then one line of totals
-CI_STEPS := design-check eco3-bench reset-x pll-model synth place place-check floorplan-check spare-cells-placed equivalence \
+CI_STEPS := bench reset-x pll-model synth place place-check floorplan-check spare-cells-placed equivalence \
   early checks-broken
 ci:
 	@passed=0; failed=0; \
@@ -191,5 +185,5 @@ reset-x:
 pll-model:
 	tests/unit/pll/run.sh
 
-# ECO 3 on release 2.0
-include eco/eco3.mk
+# metal-only ECOs on the routed release
+include eco/metal.mk

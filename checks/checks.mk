@@ -97,7 +97,7 @@ pll-views-broken:
 # register
 SPARE_STAGE ?= final
 SPARE_DEF ?= $(FLOW_BUILD)/$(SPARE_STAGE)/vdec.def
-# a metal-only ECO's connection list, with SPARE_DEF on the ECO's layout (eco/eco3.connections for ECO 3)
+# a metal-only ECO's connection list, with SPARE_DEF on the ECO's layout
 SPARE_CONNECTIONS ?=
 .PHONY: spare-cells spare-cells-placed spare-cells-broken spare-cells-unlisted-broken
 spare-cells-placed: $(FLOW_BUILD)/place/vdec.def

@@ -1,0 +1,23 @@
+module vdec (pll_ref_clk, scan_clk, scan_mode, data_in, data_out, clk_out_north, clk_out_south);
+  input pll_ref_clk, scan_clk, scan_mode;
+  input [1:0] data_in;
+  output [1:0] data_out;
+  output clk_out_north, clk_out_south;
+  wire pll_clock, select_n, core_clock;
+
+  pll_dec u_pll (.ref_clk(pll_ref_clk), .clk_out(pll_clock));
+  INVx1_ASAP7_75t_L u_select_inverter (.A(scan_mode), .Y(select_n));
+  AO22x2_ASAP7_75t_L u_mux (.A1(pll_clock), .A2(select_n), .B1(scan_clk), .B2(scan_mode), .Y(core_clock));
+
+  DFFHQNx1_ASAP7_75t_L u_flop_0 (.CLK(core_clock), .D(data_in[0]), .QN(data_out[0]));
+  DFFHQNx1_ASAP7_75t_L u_flop_1 (.CLK(core_clock), .D(data_in[1]), .QN(data_out[1]));
+
+  wire north_0;
+  INVx2_ASAP7_75t_L u_north_invert (.A(core_clock), .Y(north_0));
+  INVx2_ASAP7_75t_L clk_out_north_buffer (.A(north_0), .Y(clk_out_north));
+
+  wire south_0, south_1;
+  INVx2_ASAP7_75t_L u_south_invert_0 (.A(core_clock), .Y(south_0));
+  INVx2_ASAP7_75t_L u_south_invert_1 (.A(south_0), .Y(south_1));
+  BUFx2_ASAP7_75t_L clk_out_south_buffer (.A(south_1), .Y(clk_out_south));
+endmodule

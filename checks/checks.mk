@@ -40,7 +40,7 @@ BROKEN_DIR := $(CHECKS_DIR)/broken
   abstract-broken scan-chains-broken pll-views-broken
 checks-broken: scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken \
   abstract-broken scan-chains-broken pll-views-broken spare-cells-broken spare-cells-unlisted-broken \
-  pll-clock-wires-broken forwarded-clocks-broken
+  pll-clock-wires-broken forwarded-clocks-broken forwarded-chains-cases
 
 scan-shift-broken:
 	@mkdir -p $(BROKEN_DIR)
@@ -92,6 +92,17 @@ pll-views-broken:
 	  $(call refused,$(BROKEN_DIR)/pll_views_lef.log,^FAIL .*_ss.lib has the pin cfg\[7\]$(comma) which the LEF lacks,a LEF without cfg[7])
 	@checks/pll_views --liberty ss $(CHECK_CASES)/pll_views/lock_input_ss.lib > $(BROKEN_DIR)/pll_views_lib.log 2>&1; \
 	  $(call refused,$(BROKEN_DIR)/pll_views_lib.log,^FAIL .*lock_input_ss.lib: lock is input$(comma) the LEF,a Liberty file with lock as an input)
+
+# the tree stage's forwarded clock chains on small netlists: two good pairs and a south chain of its
+# port buffer alone, which takes a turn buffer, and bad chains and ports, each of which must stop it
+.PHONY: forwarded-chains-cases
+forwarded-chains-cases: THREADS = 1
+forwarded-chains-cases:
+	@mkdir -p $(BROKEN_DIR)
+	@BUILD_DIR=$(BROKEN_DIR)/forwarded_chains PNR="$(PNR)" PLATFORM_DIR=$(PLATFORM_DIR) tests/unit/forwarded/run.sh \
+	  > $(BROKEN_DIR)/forwarded_chains.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then grep -E '^(PASS|forwarded chains:)' $(BROKEN_DIR)/forwarded_chains.log; \
+	  else cat $(BROKEN_DIR)/forwarded_chains.log; fi; exit $$status
 
 # spare cell groups of the final layout, or of the placed one: contents, tie-offs, floating outputs, scan chains and the reach of every
 # register

@@ -710,9 +710,11 @@ in die coordinates, as in run 016.
        port and the cell named.
      - the tree stage on a small netlist whose south chain buffer also clocks a
        flop, which must stop it, and the lead check on the routed layout
-     - passed in part: the tree stage stops when a clock output port is
-       not behind a chain of single repeaters (run 020); inversions
-       along a chain are not counted, and no small netlist was run
+     - passed in part: the walk from the constrained ports stops with the
+       port and cell named on each bad case of ``make
+       forwarded-chains-cases`` (a buffer that also clocks a flop, an odd
+       inverter, a clock gate, three ports and one); the tree stage has not
+       run on the layout with it
    * - C4
      - Whether the south pin has a repeater to turn beside the keep-out is
        synthesis's choice, and the RTL way out closes before it is known. Both
@@ -732,9 +734,10 @@ in die coordinates, as in run 016.
        shows the rest of the design equal to ECO 1's patched RTL.
      - the tree stage's log of each chain, a tree run on a netlist with the two
        ports' drivers swapped, and the lead check
-     - not done: the tree stage stops on a chain of only its port buffer
-       beside the PLL, and adds no repeater; synthesis gave the south
-       pin a chain of two (run 019)
+     - passed in part: a south chain of only its port buffer gets a
+       BUFx4f at the keep-out's corner in ``make forwarded-chains-cases``;
+       no tree run on a netlist with the two ports' drivers swapped, and
+       no lead check
    * - C5
      - Nothing in the flow aims the difference of the two leads, and both sides
        of the south lead move. Release 1.2's leads agree within 3.7 ps through

@@ -867,11 +867,14 @@ clock on its output port, a copy of ``core_clk`` in ``func`` and of
 ``scan_clk`` in ``shift``, and is timed as a forwarded clock. Both are taken
 from the trunk, ahead of the leaf buffers.
 
-The clock tree script finds each forwarded clock's driver chain by walking
-from the repeaters on the net after the bypass multiplexer through single
-repeaters to a port, at any depth, and keeps both chains on that net behind
-the buffer ``clock_forward``. The stage stops if an output port on the core
-clock is not behind such a chain. In releases 1.0 and 1.1 the script kept only
+The clock tree script finds each forwarded clock's driver chain from the
+constraints. It starts at every port that carries a generated clock, walks
+back through repeaters that drive nothing else to the net after the bypass
+multiplexer, at any depth, and keeps both chains on that net behind the
+buffer ``clock_forward``. The chain must hold an even number of inverters,
+and exactly two chains must be found. Any other end stops the stage with the
+port and the cell named, as does an output port on the core clock that is
+not behind such a chain. In releases 1.0 and 1.1 the script kept only
 a repeater that drove a port itself, so ``clk_out_south``, two buffers deep
 (one from synthesis, one port buffer), hung on leaf 65 of the register tree
 (run 016). Release 1.2 moved that buffer by ECO 2 (run 017), and release 2.0
@@ -881,7 +884,11 @@ builds it in.
 keep-out's upper corner on the pin's side. Its first repeater is placed
 there, level with the middle of the halo, and sized as a leaf buffer
 (BUFx4f), so neither the net after the multiplexer nor the 40 um net down the
-gap spans the PLL. No clock net runs over the PLL macro on any layer, except
+gap spans the PLL. A first repeater that is an inverter becomes an INVx4
+instead, to keep the clock's polarity. A chain of its port buffer alone,
+which must stay at the pin, gets a new BUFx4f at the corner between the net
+after the multiplexer and the port buffer, so the layout does not depend on
+which port synthesis buffers. No clock net runs over the PLL macro on any layer, except
 the nets on its own clock output and reference pins. The register tree gives
 each gap beside the keep-out a tap of its own in the middle of the gap, so
 no tree net has sinks on both sides. The SRAM clock buffers take no source

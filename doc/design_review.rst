@@ -571,6 +571,11 @@ integration notes and the change, worked cases through it by reading and by
 measurements on release 1.2's routed layout (C1 to C10). Places are in um,
 in die coordinates, as in run 016.
 
+C3, C4 and C5 stayed open on the base layout of releases 2.0 and 2.1, as did
+the one gcell edge of global routing that ends over its adjusted capacity
+against the aim of none (run 020). Release 3.0, a new base layout, takes
+them, and their status below is that of release 2.0.
+
 .. list-table::
    :header-rows: 1
 
@@ -712,7 +717,8 @@ in die coordinates, as in run 016.
        flop, which must stop it, and the lead check on the routed layout
      - passed in part: the tree stage stops when a clock output port is
        not behind a chain of single repeaters (run 020); inversions
-       along a chain are not counted, and no small netlist was run
+       along a chain are not counted, and no small netlist was run. Open,
+       taken by release 3.0
    * - C4
      - Whether the south pin has a repeater to turn beside the keep-out is
        synthesis's choice, and the RTL way out closes before it is known. Both
@@ -734,7 +740,7 @@ in die coordinates, as in run 016.
        ports' drivers swapped, and the lead check
      - not done: the tree stage stops on a chain of only its port buffer
        beside the PLL, and adds no repeater; synthesis gave the south
-       pin a chain of two (run 019)
+       pin a chain of two (run 019). Open, taken by release 3.0
    * - C5
      - Nothing in the flow aims the difference of the two leads, and both sides
        of the south lead move. Release 1.2's leads agree within 3.7 ps through
@@ -755,7 +761,8 @@ in die coordinates, as in run 016.
        stage's log of the leads
      - passed: the south chain's first repeater is a BUFx4f, sized by
        run 019's measurement, and the lead check passes at every corner
-       (run 020); the script does not aim the leads itself
+       (run 020); the script does not aim the leads itself. Open, taken by
+       release 3.0
    * - C6
      - Two groups in a gap reach all of it only if they stand low in it. The
        west gap runs from the SRAM cluster at 152.2 to the halo at 188.6 and
@@ -913,6 +920,10 @@ routed layout (E1 to E10). The second review came back while the stage's
 first drafts were being tried, and found the first connection list's timing
 misses (E4) as the trial runs did.
 
+The rows stay as the record of ECO 3. Release 2.1 (commit 6675749) closed
+every row but two. E6 stays open with the metal-only stage for a later ECO,
+and E9's trunk width is open, taken by release 3.0.
+
 .. list-table::
    :header-rows: 1
 
@@ -1034,7 +1045,7 @@ misses (E4) as the trial runs did.
        neighbour nets was not written.
      - the join's marker count and sign-off's DRC
      - open: ECO 3 routed with no marker, but no fallback exists for a list
-       that does not
+       that does not; stays open with the metal-only stage
    * - E7
      - The ECO's views cannot be built without a placed stage, and no
        configuration holds its views or its abstract against release 2.0's.
@@ -1061,8 +1072,8 @@ misses (E4) as the trial runs did.
      - For ECO 3, the lead check and the clock checks on its layout. For
        the trunk, a later base layout.
      - the lead check on ECO 3's layout
-     - passed for ECO 3 (leads as release 2.0's); the trunk's width is open
-       against release 2.0
+     - passed for ECO 3 (leads as release 2.0's); the trunk's width is
+       open, taken by release 3.0
    * - E10
      - The frozen check could prove that no connection changed but the
        listed ones.

@@ -1,6 +1,11 @@
 Hamadan-VDEC integration notes
 ==============================
 
+.. note::
+
+   These notes describe releases 2.0 and 2.1. They will be rewritten for
+   release 3.0, the new base layout in progress, when it is signed off.
+
 ``vdec`` is one hard block of 411.102 x 85.59 um, placed with its long edges
 between the parser cluster to the north and the memory fabric to the south.
 It makes the decode-domain clock with its own PLL and hands it to both
@@ -681,9 +686,8 @@ Hand-off views
 the scan file into ``handoff/``. The sign-off run compares each committed copy
 with the one just built, and passes only if they agree (the timing models
 within 1% or 0.5 ps). The copies in ``handoff/`` are those of release 2.0
-(run 020), and ``handoff/vdec_eco3/`` holds release 2.1's (section Release
-2.1). The views of releases 1.0 to 1.2 are rebuilt from their own
-commits (see the README).
+(run 020). The views of releases 1.0 to 1.2 and 2.1 are rebuilt from their
+own commits (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -903,8 +907,8 @@ Release 2.1
 Release 2.1 is release 2.0 with ECO 3, a change in metal alone:
 ``CORE_STATUS`` bit 1 is ``SET_WRITE_CONFLICT`` (interface specification,
 section Core-domain registers). The flag is built from spare cells of groups
-3 and 20, rewired in metal from the connection list ``eco/eco3.connections``
-by the metal-only stage (plan, section Metal-only ECOs). No cell was added,
+3 and 20, rewired in metal from the ECO's connection list by the metal-only
+stage (plan, section Metal-only ECOs). No cell was added,
 removed, moved or resized, and the fill is release 2.0's.
 
 .. list-table:: What changes for the chip
@@ -936,15 +940,16 @@ removed, moved or resized, and the fill is release 2.0's.
      - unchanged; the spare flop that holds the flag keeps its place on
        chain 6 as flop 132 of the scan file
    * - GDS
-     - built by ``make eco3-views`` into ``build/vdec_eco3/views/vdec.gds``
+     - release 2.0's with the wiring changes above
 
-The committed views of release 2.1 are in ``handoff/vdec_eco3/``: the
-abstract, the timing models at SS, TT and FF, the scan file and the SDC of
-each mode. ECO 3's sign-off run holds each equal to the one built from its
-layout. The GDS, the netlist and the SPEF of each corner are built by
-``make eco3-views`` into ``build/vdec_eco3/views/`` and are not committed
-(the three SPEF files are one extraction, since one set of RC rules serves
-every corner).
+Release 2.1's views are built by make from its commit (6675749), as the
+README gives, into ``build/vdec_eco3/views/``: the abstract, the timing
+models at SS, TT and FF, the scan file, the SDC of each mode, the netlist,
+the GDS and the SPEF of each corner (the three SPEF files are one
+extraction, since one set of RC rules serves every corner). The netlist,
+GDS and SPEF are build outputs, as for release 2.0. ECO 3's sign-off run
+holds the abstract, the timing models, the scan file and the SDC equal to
+the copies that the commit keeps.
 
 .. list-table:: Spare cells used by ECO 3 and left
    :header-rows: 1

@@ -576,8 +576,8 @@ These hold the datapath configuration in two sets. Each macroblock uses the set
 named in its header, so software writes the set that the next pictures will
 use while the current pictures run on the other. A set must not be written
 while ``SET_IN_FLIGHT`` counts a macroblock on it. Such a write takes effect at
-once and the affected macroblocks are then undefined. From release 2.1 on, it
-also sets ``SET_WRITE_CONFLICT``.
+once and the affected macroblocks are then undefined, and it sets
+``SET_WRITE_CONFLICT``.
 
 Set s has base B = 0x10 + 0x20 s.
 
@@ -608,9 +608,8 @@ Set s has base B = 0x10 + 0x20 s.
    * - 0x50
      - ``CORE_STATUS``
      - bit 0 ``SEQUENCE_MISMATCH`` (sticky, write 1 to clear), bit 1
-       ``SET_WRITE_CONFLICT`` (sticky, write 1 to clear, release 2.1 on; reads
-       0 before), bits 15:8 ``SET_IN_FLIGHT`` of set 0, bits 23:16 of set 1
-       (read only)
+       ``SET_WRITE_CONFLICT`` (sticky, write 1 to clear), bits 15:8
+       ``SET_IN_FLIGHT`` of set 0, bits 23:16 of set 1 (read only)
    * - 0x51
      - ``MB_COUNT``
      - macroblocks sent, modulo 2^32, read only
@@ -752,7 +751,7 @@ Ordering and shared resources
      - refused, error returned, ``CONFIG_REFUSED`` set
    * - write to a configuration set while it is in flight
      - not allowed. Software must wait until its ``SET_IN_FLIGHT`` is zero.
-       From release 2.1 on, such a write sets ``SET_WRITE_CONFLICT``
+       Such a write sets ``SET_WRITE_CONFLICT``
    * - header and coefficient start beats with different sequence numbers
      - the stream that is behind loses whole macroblocks, and
        ``SEQUENCE_MISMATCH`` is set

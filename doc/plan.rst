@@ -1121,20 +1121,22 @@ floorplan does not count the spares, which come later.
 Metal-only ECOs
 ---------------
 
-A functional change on a routed release is made in metal alone with the
-spare groups. The change is an RTL patch in eco/, applied by make to a copy of
-the release's RTL, and its logic is mapped by hand onto spare gates and spare
-flops, written as a connection list in eco/. A line names an instance, a pin
-and the net that the pin goes onto. A spare's input leaves its group's tie net,
-a spare's output drives a net that the stage creates if it is new, and a
-design cell's pin moves from the net that its line names after ``from``. A
-design gate that the change leaves without loads stays in place with its
-output open. The mapping reuses nets of the release wherever one already
-carries a term of the new logic, each found by evaluating the netlist's cells
-on every value of the registers behind it.
+A functional change on a routed release can be made in metal alone with the
+spare groups, as ECO 3 was on release 2.0. The logic of the RTL change is
+mapped by hand onto spare gates and spare flops, written as a connection
+list in eco/. A line names an instance, a pin and the net that the pin goes
+onto. A spare's input leaves its group's tie net, a spare's output drives a
+net that the stage creates if it is new, and a design cell's pin moves from
+the net that its line names after ``from``. A design gate that the change
+leaves without loads stays in place with its output open. The mapping reuses
+nets of the release wherever one already carries a term of the new logic,
+each found by evaluating the netlist's cells on every value of the registers
+behind it.
 
-The metal-only stage runs on the release's routed database in three steps,
-each with a database or DEF of its own:
+The metal-only stage (eco/metal.mk) runs on the release's routed database
+in three steps, each with a database or DEF of its own. ``METAL_LIST`` names
+the connection list and ``METAL_BUILD`` the ECO's build folder, and the steps
+are the targets ``metal-edit``, ``metal-route`` and ``metal-join``.
 
 #. Edit. The release's database is read and globally routed again with the
    fill in place (``global_route -start_incremental``). The listed spares and
@@ -1154,27 +1156,34 @@ each with a database or DEF of its own:
    must equal the release's, or the step stops. The joined DEF is read into
    a new database, dont_touch is set again on every object that had it in
    the release, the router's rule check runs on the whole layout and must
-   find nothing, and the final database, DEF, netlist and parasitics are
-   written.
+   find nothing, and the joined database and its DEF are written.
 
-With an empty list, the stage is the baseline of the release: it must change
-no wire, and its edit step's count of edges over capacity is the figure that
-an ECO on that release may not exceed. Setup, hold and slew on the new paths
-are met with the spares and wiring alone (a spare buffer or an inverter pair
-as a repeater or a delay, or a nearer group), since no cell can be placed.
-The sign-off configuration of an ECO freezes the release's placement, base
-layers, pins, outline and clock tree, and the supply layers M8 and M9 with
-their vias, and its netlist except the cells that the list names. Its goal
-on rerouted nets is the count of nets that the list touches.
+With the empty list eco/baseline.connections, the stage is the baseline of
+the release: it must change no wire, and its edit step's count of edges over
+capacity is the figure that an ECO on that release may not exceed.
+``make metal-baseline`` runs it on the release's routed database and
+requires the joined DEF to equal the release's, and ``make signoff`` runs it
+after the sign-off run.
 
-The ECO is proved equal to its patched RTL in the release's two steps. The
-release's placed netlist with the list applied (a net that the placed
-netlist lacks is traced back through the buffers added after placement) is
-proved equal to the patched RTL with ``scan_en`` at 0, in a copy where the
-spare flop that holds a new register takes that register's name, since the
-check pairs registers by name or behaviour and finds no partner for a
-renamed one. The ECO's routed netlist is then proved equal to the placed one
-register by register.
+Setup, hold and slew on the new paths are met with the spares and wiring
+alone (a spare buffer or an inverter pair as a repeater or a delay, or a
+nearer group), since no cell can be placed. ``metal-final`` writes an ECO's
+final database, DEF, netlist, parasitics and GDS as the release's final
+stage does, ``metal-paths`` times the paths through the used spares on
+sign-off's parasitics, and ``metal-images`` draws the spares used and the
+touched nets. The sign-off configuration of an ECO freezes the release's
+placement, base layers, pins, outline and clock tree, and the supply layers
+M8 and M9 with their vias, and its netlist except the cells that the list
+names. Its goal on rerouted nets is the count of nets that the list touches.
+
+The ECO is proved equal to the changed RTL in the release's two steps
+(``metal-equivalence``). The release's placed netlist with the list applied
+(a net that the placed netlist lacks is traced back through the buffers
+added after placement) is proved equal to the changed RTL with ``scan_en``
+at 0, in a copy where the spare flop that holds a new register takes that
+register's name (``METAL_RENAME``), since the check pairs registers by name
+or behaviour and finds no partner for a renamed one. The ECO's routed
+netlist is then proved equal to the placed one register by register.
 
 RTL freeze
 ----------
@@ -1182,17 +1191,18 @@ RTL freeze
 Release 1.0's RTL was frozen at commit 4857e04, the last change that the
 sign-off runs called for (the reset bypass multiplexer of run 005). Release
 2.0's RTL is release 1.0's with the far-fetch cycle counter of ECO 1 (run 014)
-applied in place, and the freeze moves to the commit that applied it
-(f8eae1d). The RTL
-stays in rtl/ and is changed in place. After the freeze a change is made only
-for a cause that can be shown: a line of a report, a finding of the design
-review or a failing test. Its commit message cites that cause, the table below
-lists it, and it comes with a test that failed before it. The flow scripts,
+applied in place, frozen at the commit that applied it (f8eae1d). Release
+3.0's RTL is release 2.0's with ECO 3's change (``SET_WRITE_CONFLICT``)
+applied in place, so rtl/ holds release 2.1's function, and the freeze moves
+to the commit that folds it in (33ef0fc). The RTL stays in rtl/ and is
+changed in place. After the freeze a change is made only for a cause that
+can be shown: a line of a report, a finding of the design review or a
+failing test. Its commit message cites that cause, the table below lists it,
+and it comes with a test that failed before it. The flow scripts,
 constraints and tests are not frozen and change as closure needs. A change
 that is asked for as an ECO on a routed layout is the exception: it is a script
-on the frozen database, with any RTL or test change as a patch in eco/ that
-make applies to a copy, and its own sign-off configuration with the same
-limits.
+on the frozen database, such as the metal-only stage (section Metal-only
+ECOs), with its own sign-off configuration and the same limits.
 
 The outline is fixed with the RTL. The core is 406.782 x 81.27 um with
 margins of 2.16 um (die 411.102 x 85.59 um, 35,186 um2, aspect 5.005), the
@@ -1271,8 +1281,11 @@ The ``FIGURE`` lines of the workload run become the sign-off goals
        ``scan_mode`` while ``PLL_CONTROL`` holds the PLL
    * - ``config_sets``
      - pictures alternating between the configuration sets, writes to the idle
-       set while the other is in flight, a sequence mismatch, and core reads
-       at a 5 MHz core clock, each followed by a ``PLL_CONTROL`` write
+       set while the other is in flight, a sequence mismatch, writes to a set
+       in flight in its pairing cycle, the next and the first counted cycle
+       (``SET_WRITE_CONFLICT`` clear, clear and set) and the flag's clearing,
+       and core reads at a 5 MHz core clock, each followed by a
+       ``PLL_CONTROL`` write
 
 The four-state reset check (tests/reset_x/) runs in the four-state simulator.
 It fails if any control output is unknown after reset, or if the PLL's reset

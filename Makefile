@@ -193,3 +193,6 @@ pll-model:
 
 # ECO 3 on release 2.0
 include eco/eco3.mk
+
+# clock power estimate of a layout stage
+include scripts/clock_power.mk

@@ -627,8 +627,49 @@ def text_report(result):
     return "\n".join(lines) + "\n"
 
 
+def table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return "\n".join(lines) + "\n\n"
+
+
+def rst_tables(result):
+    """The breakdown's tables, as the run records write them."""
+    text = ""
+    tree = result["tree"]
+    total = sum(tree["cap_pf"].values())
+    rows = [[kind.replace("_", " "), tree["loads"].get(kind, "-"), fmt(tree["cap_pf"][kind]),
+             f"{100 * tree['cap_pf'][kind] / total:.1f}%", fmt(tree["switching_mw_by_load"].get(kind, 0.0))]
+            for kind in sorted(tree["cap_pf"], key=lambda k: -tree["cap_pf"][k])]
+    rows.append(["total", tree["sinks"], fmt(total), "100%", fmt(sum(tree["switching_mw_by_load"].values()))])
+    text += table("Capacitance switched by the always-on core tree, and its drivers' switching power",
+                  ["load", "pins", "pF", "share", "switching mW"], rows)
+    rows = [[part, row["count"], fmt(row["internal_mw"]), fmt(row["switching_mw"]), fmt(row["leakage_mw"], 4)]
+            for part, row in sorted(tree["repeaters"].items())]
+    text += table("Repeaters of the always-on core tree", ["part", "cells", "internal mW", "switching mW", "leakage mW"], rows)
+    rows = [[master, row["count"], fmt(row["clk_pf"]), row["registers"], fmt(row["internal_mw"]), fmt(row["switching_mw"]),
+             fmt(row["total_mw"])] for master, row in sorted(result["gates_by_master"].items(), key=lambda kv: -kv[1]["count"])]
+    text += table("Clock gates by master", ["master", "instances", "CLK pins pF", "registers", "internal mW", "switching mW",
+                                            "total mW"], rows)
+    rows = [[row["registers"], row["gates"], fmt(row["clk_pf"]), fmt(row["power_mw"])] for row in result["gates_by_load"] if row["gates"]]
+    text += table("Clock gate instances by registers driven", ["registers", "instances", "CLK pins pF", "gates' power mW"], rows)
+    rows = [[key, row["count"], fmt(row["power_mw"]), fmt(row["each_uw"])] for key, row in sorted(result["registers"].items())]
+    text += table("Registers by clock", ["clock", "registers", "power mW", "each uW"], rows)
+    rows = [[f"{row['from']:.2f} to {min(row['to'], 1.0):.2f}" if row["to"] > 1e-9 else "0 (never enabled)", row["gates"],
+             row["copies"], row["registers"]] for row in result["duty_distribution"] if row["gates"]]
+    text += table("Gates by the share of clock edges passed", ["pass", "gates", "instances", "registers"], rows)
+    rows = [[row["gate"].replace("*", "\\*"), row["registers"], row["copies"],
+             ", ".join(f"{k.split('_')[0]} {v}" for k, v in sorted(row["masters"].items(), key=lambda kv: -kv[1])),
+             "-" if row["pass"] is None else f"{row['pass']:.4f}", fmt(row["power_mw"])] for row in result["largest"]]
+    text += table("The 20 largest gates by registers", ["gate", "registers", "instances", "masters", "pass", "gates' power mW"], rows)
+    return text
+
+
 def cmd_report(args):
     result = breakdown(args.out, args.signoff)
+    (Path(args.out) / "breakdown.rst").write_text(rst_tables(result))
     (Path(args.out) / "breakdown.json").write_text(json.dumps(result, indent=1))
     text = text_report(result)
     (Path(args.out) / "breakdown.txt").write_text(text)

@@ -614,7 +614,7 @@ def text_report(result):
     if "register_fit_uw" in result:
         fit = result["register_fit_uw"]
         add(f"  gated register power fit: {fmt(fit['at_zero'])} uW + {fmt(fit['per_pass'])} uW x pass")
-    add(f"  cells before D of the load-enable registers: {result['load_enable_masters']}")
+    add(f"  cells before D of all load-enable registers: {result['load_enable_masters']}")
     add("")
     add(f"gate duty (pass): mean {result.get('mean_pass', 0):.4f}, register-weighted {result.get('register_weighted_pass') or 0:.4f}")
     for row in result["duty_distribution"]:
@@ -657,7 +657,8 @@ def rst_tables(result):
     text += table("Clock gate instances by registers driven", ["registers", "instances", "CLK pins pF", "gates' power mW"], rows)
     rows = [[key, row["count"], fmt(row["power_mw"]), fmt(row["each_uw"])] for key, row in sorted(result["registers"].items())]
     text += table("Registers by clock", ["clock", "registers", "power mW", "each uW"], rows)
-    rows = [[f"{row['from']:.2f} to {min(row['to'], 1.0):.2f}" if row["to"] > 1e-9 else "0 (never enabled)", row["gates"],
+    rows = [[("above 0" if 0 < row["from"] < 1e-6 else f"{row['from']:.2f}") + f" to {min(row['to'], 1.0):.2f}"
+             if row["to"] > 1e-9 else "0 (never enabled)", row["gates"],
              row["copies"], row["registers"]] for row in result["duty_distribution"] if row["gates"]]
     text += table("Gates by the share of clock edges passed", ["pass", "gates", "instances", "registers"], rows)
     rows = [[row["gate"].replace("*", "\\*"), row["registers"], row["copies"],

@@ -258,6 +258,17 @@ command's are marked (sign-off).
      - as run 023
      - 0 router markers, 0 DRC
      - 11,267 um2
+   * - 026 release 2.1's power
+     - 6675749 (analysis on branch power)
+     - sign-off's power check alone: ``power_mw`` 90.41, ``clock_power_mw``
+       14.30, ``sequential_power_mw`` 7.99; breakdown of the clock power and
+       a tree-stage estimate within 0.04% (3.0% unscaled)
+     - as run 025
+     - as run 025
+     - as run 025
+     - as run 023
+     - as run 025
+     - 11,267 um2
 
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
@@ -271,4 +282,4 @@ south forwarded clock taken from the trunk), run 018 release 1.2, run 019
 release 2.0's layout, run 020 release 2.0's sign-off, run 021 release 2.0,
 run 022 ECO 3's mapping onto spare cells, run 023 ECO 3's metal-only stage,
 its baseline, equivalence and checks, run 024 release 2.1's sign-off, run
-025 release 2.1.
+025 release 2.1, run 026 release 2.1's power and where its clock power goes.

@@ -187,3 +187,6 @@ pll-model:
 
 # metal-only ECOs on the routed release
 include eco/metal.mk
+
+# clock power estimate of a layout stage
+include scripts/clock_power.mk

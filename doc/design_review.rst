@@ -1093,3 +1093,280 @@ of every new path from the core and ring registers; the load added to the
 set-enable nets, which keep 152 and 165 ps at the clock gates' enables; the
 frozen table's layers; the DEF round trip of the PLL's blockages and its
 supply; and pin access over the spare rows.
+
+Release 3.0: clock power on a new base layout
+---------------------------------------------
+
+Release 3.0 lays the block out again from RTL with a clock structure built for
+power. The registers of each clock gate are split into the band and the two
+gaps beside the PLL keep-out, each part into groups of at most 24 registers
+within 20 um, and each group takes a copy of its gate. In a second variant a
+gate with more than three groups keeps one gate a region, which drives a gated
+tree of its own. Every gate then takes the smallest of ICGx1 to ICGx5 in LVT
+whose load limit holds its gated net, and is set dont_touch. The trunk, taps,
+SRAM clock buffers and ring padding are release 2.1's, and the tap padding
+repeats until a pass adds nothing. The trunk's rule keeps the default width and
+widens the spacing, and the tree stage trims the south chain's turn repeater
+until the two forwarded clocks' leads agree within 6 ps at SS.
+
+Two reviews worked cases through it. The first, given the requirements and the
+plan with its section on release 3.0, read release 2.1 as it landed and
+measured its build (G1 to G5), and the plan took its fixes. A second reviewer
+with no part in the tree stage, given the requirements, the plan, the first
+power breakdown (run 026) and the change, worked cases through the proposed
+structure by reading, by the kit's Liberty tables and by measurements on two
+trial layouts of release 3.0's netlist, routed from one placement (G6 to G12).
+Variant B has copies alone (871 gates) and variant A gated trees (264 gates,
+161 of them with a tree). Times are at SS with the constraints' derates where
+no corner is named. Every row stays open until release 3.0 is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - The gate masters come from the repair after the tree, not from
+       synthesis, so sizing the gates in synthesis changes nothing. Synthesis
+       makes 146 ICGx2, the tree stage copies them to 1,474, and its setup
+       repair swaps every copy to a DC master (1,219 ICGx8DC), because the
+       placement stage's dont_use of the ICG cells holds only in its own
+       session. A DC master puts 6.17 fF on the always-on tree against 2.27 fF
+       for ICGx1 to ICGx5. A small gate is slower. With 12 fF ICGx2 takes 67 ps
+       against 28 ps for ICGx8DC, which would move the latest gated sink from
+       312 to about 352 ps.
+     - high
+     - The tree stage sets each gate's master by its load from ICGx1 to ICGx5
+       in LVT before the leaf trees are built, and sets it dont_touch, so that
+       no repair resizes it or picks a DC master. Insertion and skew are read
+       after sizing, and the first run record lists each gate's master and
+       load.
+     - the tree stage's log and the record's gate table
+     - open
+   * - G2
+     - Sign-off counts a register's own clock pin as sequential power, so an
+       enable added in the RTL lowers ``sequential_power_mw`` and hardly moves
+       ``clock_power_mw``. Gating the load-enable registers of the always-on
+       tree saves about 1.6 mW of sequential power and moves clock power by
+       -0.05 to +0.19 mW. The first goals asked 2.899 mW off the clock and
+       2.905 mW off the total, so a layout that met the first missed the second
+       by 6 uW.
+     - medium
+     - The breakdown covers the registers on the always-on tree and behind
+       gates, and says which figure each lever moves. The total's bound is 87.0
+       mW, the clock saving and about a third of the register saving.
+     - ``clock_power_mw``, ``sequential_power_mw`` and ``power_mw`` in the
+       release's record
+     - open
+   * - G3
+     - The forwarded clocks' lead difference rested on the tree's 20 ps padding
+       steps. At SS release 2.1's leads are 147.2 ps north and 139.0 ps south.
+       All 229 north port registers are on the always-on tree, and 320 of the
+       380 south ones sit behind the fill and output gates on the gap taps and
+       ``tap_3``. The padding ran three passes and never measured the third, in
+       which both gap taps trailed by 18.7 and 18.5 ps and were padded.
+       Trailing by 15 ps they would not have been, and the south lead would
+       fall to 123.0 ps, 24.2 ps from north's. Sizing the gates moves gated
+       registers by about 10 ps.
+     - medium
+     - Padding runs until a pass adds nothing and is measured after its last
+       pass. The stage then measures both leads at SS, trims the south chain's
+       first repeater or pads the earlier side in finer steps, and logs the
+       leads at SS, TT and FF (C5).
+     - the tree stage's lead log, and the project's lead check at SS, TT and FF
+     - open
+   * - G4
+     - The copy rule let one gated net take registers on both sides of the PLL.
+       ``u_winfill.g_data[1].u_data_gate`` drives 256 registers, 137 west of
+       the PLL and 118 east, and its nearest pair across the keep-out lies 35.7
+       um apart, inside the tree's 40 um. Such a net spans the PLL, which stops
+       the stage, or runs about 82 um round the keep-out. The read gate of
+       ``g_window[1]`` (16 west, 83 east) and the data gate of the
+       interpolation unit (26 west, 5 east) are alike.
+     - medium
+     - A gate with registers on both sides of the keep-out has at least one
+       copy on each side, and no gated net or gated tree has sinks on both
+       sides.
+     - the tree stage's span check, and the project's check of clock wires over
+       the PLL
+     - open
+   * - G5
+     - No check could judge "changes no value at a port" for an enable that the
+       equivalence tool cannot prove. 378 DFF and 219 SDFF registers on the
+       always-on tree have no load enable, so gating one changes its next
+       state. A bank that drives a port (``fetch_data`` from the fill unit's
+       serializer) and is held while its valid is low changes the port in idle
+       cycles, which the bench never takes.
+     - low
+     - The rule is stated as the bench and the proof judge it: port data in
+       every cycle where its valid is high, the valid and ready signals, and
+       every register as the ring reads it. A bank with a load enable is proved
+       equal to the freeze commit. A bank without one is gated only where its
+       value is seen through a valid, and the record names it with the bench
+       runs that cover it.
+     - the equivalence proof against the freeze commit, and the locked bench
+       with its mutants and coverage
+     - open
+   * - G6
+     - Nothing keeps the spine off the PLL. The spine drives both gap taps,
+       through their delay buffers at about y = 19 um, so its pins lie on both
+       sides of the macro, and the tree stage's span check leaves the trunk
+       nets out. Both trial layouts take the spine down on M7 at about x = 205
+       um and across the middle of the PLL on M6 at y = 18 to 22 um. The
+       project's PLL clock-wire check fails both, with ``clock_spine_clock``
+       over the PLL on 24.1 um of M6 and 20.1 um of M7 in variant A, and on
+       24.0 and 18.6 um in variant B.
+     - high
+     - Each gap tap takes its clock from a buffer of its own in the band at its
+       corner of the keep-out, fed by the spine, as the south chain turns at
+       the east corner. Every pin of the root and the spine then lies above the
+       keep-out's top, and the span check covers the trunk nets too. The branch
+       buffer takes the place of the delay buffer that each gap tap takes now.
+     - the tree stage's span check with the trunk nets in it, and the PLL
+       clock-wire check on the routed layout
+     - open
+   * - G7
+     - The taps are balanced before the SRAM clock buffers load their trees.
+       The buffers are hung after the padding's last pass, with up to 15.8 fF
+       of input on a tap and none on ``tap_3``, and six of ``tap_1``'s on one
+       second-level net. In variant B the last pass puts the registers of
+       ``tap_3`` at 271.9 ps and those of ``tap_1`` at 282.9 ps, the same
+       estimate on the stage's final database at 268.5 and 298.6 ps, and the
+       clock check on the routed layout at 255.5 and 291.7 ps, 36.2 ps apart
+       within a skew of 76.3 ps against 80. The taps moved with the buffers'
+       load: ``tap_1`` +15.7 ps (15.8 fF), ``tap_0``, ``tap_5`` and ``tap_6``
+       +13.0 to +14.8 ps (11.3 to 13.6 fF), ``tap_3`` -3.4 ps (none). Variant A
+       moved alike (``tap_1`` from 313.1 to 329.1 ps, ``tap_3`` from 298.5 to
+       295.6 ps).
+     - medium
+     - The SRAM buffers are hung before the padding, each on a leaf net and at
+       most two on one net, so that the delay buffers ahead of a tap move them
+       with its registers. The stage logs the tap means at its end beside those
+       of the last pass.
+     - the tree stage's log of the tap means after the last pass and at its
+       end, and the project's clock check at SS
+     - open
+   * - G8
+     - The lead trim's sizes are not in order of delay, and its pad is coarser
+       than its aim. At the turn's routed load (5.8 fF, a 43 ps edge in) BUFx6f
+       takes 28.0 ps, BUFx4f 31.5, BUFx10 32.1, BUFx3 34.5, BUFx8 35.8 and
+       BUFx2 40.4 ps, in the same order at TT and FF, so a step up from BUFx6f
+       makes the south pin later. A BUFx2 ahead of the north port buffer, whose
+       input edge at the end of the 226 um forward net is 103.5 ps, adds about
+       26 ps, more than twice the 12 ps width of the aim. With north ahead by
+       9.6 to 11.3 ps at BUFx4f (trial A's routed layout reads 10.3 ps), these
+       delays take the trim through BUFx6f, BUFx8 and BUFx10, a pad on north,
+       down to BUFx2 and a pad on south, and the stage stops after ten steps
+       with the leads 19 ps apart.
+     - medium
+     - The turn's sizes are taken in the order of their delay at its load
+       (BUFx2, BUFx8, BUFx3, BUFx10, BUFx4f, BUFx6f), which spans 12.4 ps in
+       steps of at most 4.6 ps. Past them the north port buffer is sized in the
+       same way, and a pad is added only where both ranges are spent, with the
+       sizes tried again after it.
+     - the tree stage's lead log of each step, and the project's lead check at
+       SS, TT and FF
+     - open
+   * - G9
+     - The lead aim is judged at SS alone, while the difference moves 10 to 12
+       ps toward the south pin from SS to FF, and about 3 ps toward north from
+       the tree stage to the routed layout. North's lead less south's reads
+       +8.2, +1.5 and -1.8 ps at SS, TT and FF on release 2.0's routed layout,
+       and +10.3, +2.6 and -1.7 ps on trial A's, whose tree stage read +7.3 ps
+       at SS. A result at the aim's south edge (-6 ps at SS) then lands near
+       -15 ps at FF after routing, 5 ps from the lead check's bound.
+     - low
+     - Each step measures SS and FF and aims the mean of their differences at
+       zero, and the stage logs all three corners. Release 2.0 and trial A
+       would then sit within about 6 ps at both ends.
+     - the tree stage's lead log at SS, TT and FF, and the project's lead check
+     - open
+   * - G10
+     - The padding raises its own aim. A tap that trails the latest by 15 to 35
+       ps takes one 20 ps buffer and can end up to 5 ps past it, so that other
+       taps trail by 15 ps again. In variant A the buffers of passes 2 and 3
+       (``tap_4``, then ``tap_1`` and the west gap tap) moved the latest tap
+       mean from 307.4 to 313.1 ps and the spread from 15.5 to 14.6 ps, 5.7 ps
+       of insertion for 0.9 ps of balance. Variant A's routed insertion is
+       339.6 ps against 350.
+     - low
+     - Every pass pads toward the latest tap mean of the first pass, so that a
+       buffer's overshoot is not chased by the next pass.
+     - the tree stage's log of each pass, and the project's clock check at SS
+     - open
+   * - G11
+     - Variant A's gated trees add their latency under the tap trees, which the
+       tree builder balances to the deepest of them. They reach 103 to 109 ps
+       behind the gate (a copy of lane 0's pipeline gate with 571 registers,
+       the far gate of ``g_window[1]`` with 131 registers on 394 um). A
+       region's one gate also takes the registers over a whole SRAM cluster
+       with those of its gap, since every register below the keep-out's top
+       counts as the gap's (857 registers over the clusters). The trees of
+       ``tap_0``, ``tap_1``, ``tap_5`` and ``tap_6`` end at 149.9 to 158.3 ps
+       against 125.3 to 146.3 ps in variant B, and the routed insertion is
+       339.6 ps at an ungated flop against 313.2 ps, 10.4 ps from the limit.
+       The enables lose the same latency. After the tree the largest clock skew
+       against a setup path is 164.5 ps, into that copy's enable, against 109.5
+       ps in variant B, and the hold repair added 5,522 buffers against 1,727.
+     - medium
+     - A gate takes a gated tree only where the tree stays one level of leaf
+       buffers deep (about 40 ps), and the gaps end at the SRAM clusters' inner
+       edges, as the taps' gaps do. Larger gates are copied as in variant B,
+       which met both power goals (``clock_power_mw`` 6.96, ``power_mw``
+       83.06). The stage logs each gated tree's latency.
+     - the tree stage's log of the gated trees, the project's clock check at
+       SS, and setup and hold by sign-off
+     - open
+   * - G12
+     - The plan, section Clocks, still gives the trunk double width and
+       spacing, and neither trial carries the proposed rule. Both declare a
+       width of 0.064 um on M6 and M7, which the width table (0.032, 0.160,
+       0.288 um) does not hold, and the router tapered the whole trunk. In
+       variant A 418.5 um of M6 and 47.2 um of M7 on the spine and 14.8 um of
+       M7 on the root lie at default width and spacing, as in E9. The trials'
+       tap arrivals and skew rest on that trunk.
+     - low
+     - The plan derives and states the rule as default width at double spacing
+       on M6 and M7, and the tree stage writes it so. The record gives the
+       trunk's M6 and M7 length with and without taper, and every length
+       outside pin access must carry the rule.
+     - the record's table of the trunk's wires, and the project's clock check
+       on a layout with the rule
+     - open
+
+These cases were worked through and gave no finding:
+
+* Gate enables in variant B. After the tree 151 enables missed setup by up to
+  200.7 ps, since a copy's clock arrives about 110 ps before its enable's
+  launch register. The repair after the tree met them without touching a gate,
+  and the routed layout keeps 19.6 ps at SS.
+* Gate edges at TT. At each master's load limit with a 30 ps edge in, ICGx1 to
+  ICGx5 give 32.8, 29.3, 33.7, 41.5 and 50.4 ps, under the 60 ps bar, and the
+  routed clock wire is about 0.71 of the placement estimate that sizes them. In
+  variant B the copies of one tap differ by master by at most 8 ps in mean
+  arrival.
+* The span rule at the keep-out's corners. A copy pushed clear of the keep-out
+  keeps its height, so a band group above the keep-out stays in the band on
+  ``tap_3``, and a gap group stays west of 188.6 um or east of 222.6 um. No
+  gated net of either trial spans the PLL, and the turn at 223.6, 40.7 um keeps
+  the south chain's nets off it.
+* Hold at FF. Both routed trials keep 11.7 ps by the flow in both modes,
+  against the +6 ps goal and the 2 to 5 ps by which sign-off's extraction has
+  differed from the flow's.
+* Scan shift. Every copy takes its gate's SE net, so ``scan_en`` opens every
+  copy and gated tree in the shift mode, and a lockup latch takes the clock
+  ahead of a gate, so no copy splits a gate that clocks a latch. The trials
+  keep 13.3 and 34.4 ps of hold in the shift mode at SS and 11.7 ps at FF.
+* Spare flops. They join the net after the bypass mux and hang on the taps with
+  the ungated registers, and the copy rule groups only a gate's loads, so no
+  spare flop lands behind a gate.
+* Clock power counting. Sign-off counts the tree's buffers, the delay buffers,
+  the gates and the gated trees' buffers as clock power. The tree stage's
+  estimate of variant B with run 026's wire scale, 6.93 mW, is within 0.5% of
+  sign-off's 6.96 mW, so the scale holds for copies of 24 registers. Variant B
+  meets both goals (``clock_power_mw`` 6.96 of 11.4, ``power_mw`` 83.06 of
+  87.0), with ``sequential_power_mw`` at 7.94 mW.

@@ -41,7 +41,7 @@ FLOW_INPUTS_pdn := $(FLOW_BUILD)/pins/vdec.odb flow/pdn.tcl
 FLOW_INPUTS_scan := $(FLOW_BUILD)/pdn/vdec.odb flow/scan.tcl
 FLOW_REPORT_TCL := flow/reports.tcl flow/vt.tcl
 FLOW_INPUTS_place := $(FLOW_BUILD)/scan/vdec.odb flow/place.tcl flow/spares.tcl flow/stitch.tcl $(FLOW_NETLIST_TCL) $(FLOW_REPORT_TCL)
-FLOW_INPUTS_cts := $(FLOW_BUILD)/place/vdec.odb flow/cts.tcl flow/forwarded.tcl $(FLOW_NETLIST_TCL) $(FLOW_REPORT_TCL)
+FLOW_INPUTS_cts := $(FLOW_BUILD)/place/vdec.odb flow/cts.tcl flow/forwarded.tcl flow/leads.tcl $(FLOW_NETLIST_TCL) $(FLOW_REPORT_TCL)
 FLOW_INPUTS_route := $(FLOW_BUILD)/cts/vdec.odb flow/route.tcl $(FLOW_NETLIST_TCL) $(FLOW_REPORT_TCL)
 FLOW_INPUTS_final := $(FLOW_BUILD)/route/vdec.odb flow/final.tcl $(FLOW_NETLIST_TCL) $(FLOW_REPORT_TCL)
 FLOW_PREVIOUS_macros := floorplan
@@ -57,9 +57,9 @@ FLOW_PREVIOUS_final := route
 floorplan: $(FLOW_BUILD)/pdn/vdec.odb
 scan: $(FLOW_BUILD)/scan/vdec.odb
 place: $(FLOW_BUILD)/place/vdec.odb $(FLOW_BUILD)/place/vdec.png
-cts: $(FLOW_BUILD)/cts/vdec.odb
+cts: $(FLOW_BUILD)/cts/vdec.odb $(FLOW_BUILD)/cts/leads.txt
 route: $(FLOW_BUILD)/route/vdec.odb
-final: $(FLOW_BUILD)/final/vdec.gds $(FLOW_BUILD)/final/vdec.png
+final: $(FLOW_BUILD)/final/vdec.gds $(FLOW_BUILD)/final/vdec.png $(FLOW_BUILD)/cts/leads.txt
 gds: final
 place-image: $(FLOW_BUILD)/place/vdec.png
 
@@ -89,6 +89,18 @@ $(FLOW_BUILD)/$(1)/vdec.odb $(FLOW_BUILD)/$(1)/vdec.def &: $(FLOW_BUILD)/$(1)/in
 	@grep -h -E '^(floorplan|macros|pins|pdn|scan|stitch|place|cts|route|final):' $(FLOW_BUILD)/$(1)/log.txt || true
 endef
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
+
+# the forwarded clocks' leads on the tree stage's layout at SS, TT and FF, one session a corner
+FLOW_TYPICAL_LIBS = $(subst _SS_,_TT_,$(subst _ss.lib,_tt.lib,$(FLOW_LIBS)))
+$(FLOW_BUILD)/cts/leads.txt: $(FLOW_BUILD)/cts/vdec.odb flow/leads.tcl flow/leads_log.tcl
+	@for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(FLOW_LIBS)";; TT) libs="$(FLOW_TYPICAL_LIBS)";; FF) libs="$(FLOW_FAST_LIBS)";; esac; \
+	  FLOW_LEFS="$(FLOW_LEFS)" FLOW_LIBS="$$libs" FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_OUTPUT=$(FLOW_BUILD)/cts/leads FLOW_INPUT=$(FLOW_BUILD)/cts/vdec.odb FLOW_CORNER=$$corner \
+	    $(PNR) flow/leads_log.tcl > $(FLOW_BUILD)/cts/leads_$$corner.log 2>&1 || { tail -5 $(FLOW_BUILD)/cts/leads_$$corner.log; exit 1; }; \
+	  grep '^leads:' $(FLOW_BUILD)/cts/leads_$$corner.log; \
+	done > $@.new && mv $@.new $@
+	@cat $@
 
 # picture of the placed design
 $(FLOW_BUILD)/place/vdec.png: $(FLOW_BUILD)/place/vdec.def flow/image.tcl

@@ -51,3 +51,16 @@ min = 0.0
 [[goal]]
 figure = "setup_slack_shift_SS_ns"
 min = 0.0
+
+# clock power at the locked workload, 20% below release 2.1's 14.30 mW, and the total with the clock
+# saving and about a third of the registers' estimated saving; sequential power is recorded beside them
+[[goal]]
+figure = "clock_power_mw"
+max = 11.4
+
+[[goal]]
+figure = "power_mw"
+max = 87.0
+
+[[goal]]
+figure = "sequential_power_mw"

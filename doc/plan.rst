@@ -861,42 +861,6 @@ All clocks are asynchronous to each other. The uncertainty is 27 ps for setup,
 the PLL's 20 ps of period jitter included, and 8 ps for hold, with 5% derates
 on cells and nets.
 
-The core clock leaves the block on ``clk_out_north`` and ``clk_out_south``,
-which clock the parser cluster and the memory fabric. Each is a generated
-clock on its output port, a copy of ``core_clk`` in ``func`` and of
-``scan_clk`` in ``shift``, and is timed as a forwarded clock. Both are taken
-from the trunk, ahead of the leaf buffers.
-
-The clock tree script finds each forwarded clock's driver chain from the
-constraints. It starts at every port that carries a generated clock, walks
-back through repeaters that drive nothing else to the net after the bypass
-multiplexer, at any depth, and keeps both chains on that net behind the
-buffer ``clock_forward``. The chain must hold an even number of inverters,
-and exactly two chains must be found. Any other end stops the stage with the
-port and the cell named, as does an output port on the core clock that is
-not behind such a chain. In releases 1.0 and 1.1 the script kept only
-a repeater that drove a port itself, so ``clk_out_south``, two buffers deep
-(one from synthesis, one port buffer), hung on leaf 65 of the register tree
-(run 016). Release 1.2 moved that buffer by ECO 2 (run 017), and release 2.0
-builds it in.
-
-``clk_out_south`` sits beside the PLL keep-out, so its chain turns at the
-keep-out's upper corner on the pin's side. Its first repeater is placed
-there, level with the middle of the halo, and sized as a leaf buffer
-(BUFx4f), so neither the net after the multiplexer nor the 40 um net down the
-gap spans the PLL. A first repeater that is an inverter becomes an INVx4
-instead, to keep the clock's polarity. A chain of its port buffer alone,
-which must stay at the pin, gets a new BUFx4f at the corner between the net
-after the multiplexer and the port buffer, so the layout does not depend on
-which port synthesis buffers. No clock net runs over the PLL macro on any layer, except
-the nets on its own clock output and reference pins. The register tree gives
-each gap beside the keep-out a tap of its own in the middle of the gap, so
-no tree net has sinks on both sides. The SRAM clock buffers take no source
-whose net would span the PLL. The project's PLL clock-wire check reads the
-routed DEF for this, and its lead check holds the two pins' leads over their
-own port registers within 20 ps of each other at SS, TT and FF, both
-positive, with at most 25 ps of early to late spread at SS.
-
 Two plain multiplexers select the clocks, the bypass multiplexer beside the
 PLL output (PLL or ``scan_clk``) and the ring multiplexer (``ring_clk`` or
 ``scan_clk``). Their select is ``scan_mode``, which is static. It changes only
@@ -906,12 +870,189 @@ multiplexer toggles while the select moves. A glitch-free multiplexer was not
 used, because its enable flops power up at random and it can wait forever for
 edges of a stopped clock.
 
-The core tree starts at the PLL output in the middle of the south edge. After
-the bypass multiplexer a trunk runs north into the band and then east and
-west on M6 and M7 at double width and spacing, tapping each cluster and the
-middle, and down into each gap beside the PLL keep-out. Leaf trees start at
-the taps. The 48 clock pins of the SRAMs hang on
-the register tree, so that the SRAMs and their flops see the same arrival.
+Core tree
+~~~~~~~~~
+
+The core tree starts at the PLL output in the middle of the south edge. The
+bypass multiplexer is placed at the PLL's output pin, just north of the
+keep-out, and drives the root net north into the band to the spine buffer, a
+BUFx24 at the band's mid-height above the PLL. The spine runs east and west
+along the band to seven taps (BUFx12f), one at the middle of each seventh of
+the core's width, which puts taps over both SRAM clusters and the middle. Each
+gap beside the PLL keep-out has a further tap (BUFx12f) in the middle of the
+gap. A gap tap hangs on a branch buffer (BUFx12f) that the spine feeds in the
+band, beside the keep-out's upper corner on the gap's side. The spine
+therefore keeps to the band, and no net of the core clock, the trunk's
+included, has pins on both sides of the PLL or over it. The tree stage checks
+the nets of the core clock for this once the tree is built, and stops on a net
+that spans the PLL. The root, spine and branch nets form the trunk.
+
+A register or clock gate in a gap (below the keep-out's top and between the
+SRAM clusters' inner edges) hangs on its gap's tap. The others hang on the
+band tap nearest along the band. Tree synthesis builds a leaf tree from each
+tap with BUFx4f to BUFx12f, in clusters of at most 64 sinks within 40 um, with
+at most 30 ps of skew in a tree. The buffers of the trunk and the taps are
+dont_touch.
+
+The 48 SRAM clock pins are taken off the tree until the leaf trees are built.
+The two pins of each SRAM then share a buffer (BUFx16f), fed from a nearby
+leaf net whose arrival lets the pins lead the mean register arrival by 10 ps,
+which helps both the SRAM read path and the hold of the SRAM inputs. No SRAM
+buffer takes a source whose net would span the PLL. A buffer whose pins still
+miss that aim by more than 8 ps takes the next size up or down, within BUFx8
+to BUFx24, once.
+
+The ring tree is small and stays at the west end. In the ``shift`` mode one
+clock drives the ring and core trees, whose registers exchange data. The ring
+tree therefore takes delay buffers (BUFx4f) behind its multiplexer until it is
+as deep as the core tree.
+
+Trunk wiring
+~~~~~~~~~~~~
+
+The trunk is routed on M6 and M7 under the rule ``clock_trunk``, which keeps
+the default width of 0.032 um and doubles the default spacing on both layers.
+The wire then has a free track on each side. The rule follows from three
+effects.
+
+Coupling. The trunk shares M6 and M7 with signal nets, which lay about 24% and
+6% of their wire on them. Double spacing lowers the trunk's coupling to its
+neighbors. Their switching then moves the trunk's edges less, and the trunk's
+edges disturb them less.
+
+Resistance. A wider wire would lower the trunk's resistance, which is
+9.3 ohm/um on M6 and 9.8 ohm/um on M7 at the default width, about 1.6 kohm
+from the spine buffer to either end tap. Width is not available, though. The
+kit's width table on M6 and M7 holds 0.032, 0.160, 0.288 um and so on, and a
+wide wire needs the bar vias of cut classes ``Vx_0p640`` and up, which the
+router does not make. It writes the wire of a wider rule as TAPER, at the
+default width and spacing, as it did with all of release 2.1's trunk under
+double width and spacing (run 028)::
+
+    [INFO DRT-9922] 447 um of the wire of nets with a non-default rule are written as TAPER.
+
+Under spacing alone it tapers none.
+
+Capacitance. The trunk's wire hardly moves clock power under any rule. At
+about 0.19 fF/um its roughly 450 um hold under 0.1 pF of the about 6.4 pF that
+the always-on tree switches each cycle.
+
+Clock gates
+~~~~~~~~~~~
+
+The tree stage copies and sizes the gates of the core clock before it builds
+the leaf trees. A gate's registers are split into those of the band and those
+of each gap, so that no gated net spans the PLL. Each part is then halved
+across its longer side until a group holds at most 24 registers within 20 um,
+and each group takes a copy of the gate on the gate's clock, enable and test
+enable nets. A copy is placed at the mean position of its registers, and a
+copy in a gap is kept clear of the keep-out. The gates drive their registers
+directly, with no tree of their own.
+
+Each gate then takes the smallest of ICGx1 to ICGx5 in LVT whose load limit
+holds its gated net's capacitance, as estimated from the placement. Each limit
+holds the gate's output edge within 50 ps at TT, and a net above 30 fF takes
+ICGx5.
+
+.. list-table:: Clock gate masters
+   :header-rows: 1
+
+   * - master
+     - largest load, fF
+   * - ``ICGx1_ASAP7_75t_L``
+     - 4
+   * - ``ICGx2_ASAP7_75t_L``
+     - 7
+   * - ``ICGx3_ASAP7_75t_L``
+     - 12
+   * - ``ICGx4_ASAP7_75t_L``
+     - 20
+   * - ``ICGx5_ASAP7_75t_L``
+     - 30
+
+All five put 2.27 fF on the always-on tree at CLK, against 6.17 fF for the DC
+masters. The gates are dont_touch and the ICG cells dont_use from then on,
+which keeps any repair from resizing a gate or picking a DC master. Release
+2.1's repair after the tree made every copy a DC master, and their clock pins
+were 63.5% of the capacitance that its always-on tree switched (run 026).
+
+Two other structures were tried and not taken. Gated trees, with one gate a
+region driving a tree of its own wherever a gate had more than three groups,
+saved 0.61 mW of clock power against copies alone, for 27 ps more insertion
+and about three times the hold buffers (5,522 against 1,727, run 028).
+Load-enable banks moved behind new gates in the RTL were not taken, because
+their equivalence proof against the freeze commit ended without an answer
+(run 027).
+
+Tap padding
+~~~~~~~~~~~
+
+A tap's arrival is the mean late arrival at SS, on placement wires, over the
+register and SRAM clock pins that it drives, those behind gates included. The
+taps are balanced by delay buffers (BUFx4f, about 20 ps) ahead of the buffers
+of early taps, all toward one aim, the latest tap mean of the first pass. The
+aim stays fixed, so that a buffer that overshoots does not raise it. Each pass
+gives a tap the number of delay buffers that its distance to the aim comes to,
+rounded to the nearest buffer. Passes run until one changes nothing, and the
+stage stops if the eighth pass still changes a tap.
+
+The padding runs again toward the same aim after the SRAM clock buffers have
+loaded the trees. A tap that they made later than the aim by half a buffer or
+more gives back one of its delay buffers.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+The core clock leaves the block on ``clk_out_north`` and ``clk_out_south``,
+which clock the parser cluster and the memory fabric. Each is a generated
+clock on its output port, a copy of ``core_clk`` in ``func`` and of
+``scan_clk`` in ``shift``, and is timed as a forwarded clock. Both are taken
+from the trunk, ahead of the leaf buffers. A buffer beside the bypass
+multiplexer on the root net, ``clock_forward`` (BUFx12f), drives the net after
+the multiplexer, which carries both chains.
+
+The clock tree script finds each forwarded clock's driver chain from the
+constraints. It starts at every port that carries a generated clock, walks
+back through repeaters that drive nothing else to the net after the bypass
+multiplexer, at any depth, and keeps both chains on that net. The chain must
+hold an even number of inverters, and exactly two chains must be found. Any
+other end stops the stage with the port and the cell named, as does an output
+port on the core clock that is not behind such a chain. The walk goes to any
+depth because releases 1.0 and 1.1 kept only the repeater that drove a port,
+which hung ``clk_out_south``, two buffers deep, on a leaf of the register tree
+(run 016).
+
+``clk_out_south`` sits beside the PLL keep-out, so its chain turns at the
+keep-out's upper corner on the pin's side. Its first repeater is placed there,
+level with the middle of the halo, where neither the net after the multiplexer
+nor the 40 um net down the gap spans the PLL. It starts as a leaf buffer's
+size (BUFx4f). A first repeater that is an inverter becomes an INVx4 instead,
+to keep the clock's polarity. A chain of its port buffer alone, which must
+stay at the pin, gets a new BUFx4f at the corner between the net after the
+multiplexer and the port buffer. The layout then does not depend on which port
+synthesis buffers. No clock net runs over the PLL macro on any layer, except
+the nets on its own clock output and reference pins. The project's PLL
+clock-wire check reads the routed DEF for this.
+
+A forwarded clock's lead is the mean arrival at its own port registers less
+the arrival at its pin, both taken at the middle of their early and late
+arrival. After the second padding round the tree stage estimates both leads at
+SS and FF and takes the worse of the two corners' differences. It tries each
+size of the south (turned) chain's first repeater, BUFx2 to BUFx10 or INVx2 to
+INVx8, and keeps the one that brings that difference nearest zero, and then
+does the same with the north chain's first repeater. Each size is tried,
+because the sizes' delays do not follow their drive. Where the difference
+stays above the aim of 6 ps, a BUFx2 goes ahead of the chain of the pin that
+leads more and the sizes are chosen again. At most two such buffers are added,
+and the stage stops if the difference is still above the aim. The leads are
+logged at SS, TT and FF in ``build/vdec/cts/leads.txt``, one session a corner.
+The project's lead check on the routed layout holds the two pins' leads within
+20 ps of each other at SS, TT and FF, both positive, with at most 25 ps of
+early to late spread at SS, and the tree stage's aim leaves most of that for
+routing.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
 
 .. list-table:: Core clock insertion at SS (planned)
    :header-rows: 1
@@ -920,16 +1061,86 @@ the register tree, so that the SRAMs and their flops see the same arrival.
      - delay, ps
    * - bypass multiplexer
      - 40
-   * - trunk, 190 um in BUFx12f LVT stages about 45 um apart
+   * - root net, spine buffer (BUFx24), spine and tap (BUFx12f), or branch
+       buffer and gap tap
      - 120
-   * - leaf buffer
+   * - leaf buffers
      - 50
-   * - clock gate, ICGx2 or larger where it drives many flops
+   * - clock gate, ICGx1 to ICGx5 by its load
      - 70
    * - total, against the specification's 350
      - 280
 
-The skew target is 80 ps. The ring tree is small and stays at the west end.
+The delay buffers of early taps are not on the latest path. The skew target is
+80 ps. Measured insertion and skew are in the run records.
+
+Clock power
+~~~~~~~~~~~
+
+Sign-off holds ``clock_power_mw`` to at most 11.4 mW and ``power_mw`` to at
+most 87.0 mW at the locked workload, at TT on the parasitics that it extracts
+from the final layout, and records ``sequential_power_mw`` beside them. Its
+power check counts an instance as clock power when one of its outputs carries
+a clock: the tree's buffers, the clock gates and the clock multiplexers. A
+buffer's switching power is that of its whole output net, wire and load pins
+together. The clock pins of the gates, SRAMs and registers on the always-on
+tree are therefore clock power, through the buffer that drives them. A gate
+counts its internal power, most of which it spends at every clock edge whether
+it is open or not, and the switching of its gated net, register clock pins
+included, at the rate of the edges that it passes. What a register spends
+inside, the internal energy of its clock pin included, is sequential power.
+
+.. list-table:: Levers on clock power
+   :header-rows: 1
+
+   * - lever
+     - figure it moves
+     - size
+   * - gate masters ICGx1 to ICGx5 in place of DC masters
+     - ``clock_power_mw``
+     - -4.25 mW estimated on release 2.1 (run 026)
+   * - fewer gate instances
+     - ``clock_power_mw``
+     - about 4.9 uW for each DC instance and 2.0 uW for each ICGx5 (run 026)
+   * - fewer and smaller leaf buffers
+     - ``clock_power_mw``
+     - release 2.1's 584 leaf buffers spent 3.23 mW inside and 0.70 mW at
+       their inputs (run 026)
+   * - registers moved from the always-on tree behind gates
+     - ``sequential_power_mw`` mostly, ``clock_power_mw`` a little
+     - 1.31 uW for a load-enable register on the always-on tree against
+       about 0.39 uW behind a gate at a duty of 0.167 (run 026)
+
+.. list-table:: Sign-off's power of the clock structures
+   :header-rows: 1
+
+   * - layout
+     - gates
+     - ``clock_power_mw``
+     - ``power_mw``
+   * - release 2.1 (run 026)
+     - 1,474, all DC masters
+     - 14.30
+     - 90.41
+   * - gated trees (run 028, trial A)
+     - 264, 161 with a tree
+     - 6.35
+     - 82.85
+   * - copies alone (run 028, trial B)
+     - 871, ICGx1 to ICGx4
+     - 6.96
+     - 83.06
+
+``make clock-power`` estimates a stage's clock power as sign-off counts it
+(``STAGE=cts``, the tree stage, by default). It traces the clock network from
+the PLL output and the clock ports, takes each gate's share of passed edges in
+the workload from the duty table ``scripts/clock_gate_duty.tsv``, and computes
+each instance's power as sign-off does. Without extracted parasitics it takes
+the wires from the placement at 0.7135 of their capacitance, the ratio of
+extracted to estimated clock wire on release 2.1's final layout. It read
+6.93 mW on trial B's tree against sign-off's 6.96 mW on the routed layout
+(run 028). Only its clock figures are estimates, since it sets no activity off
+the clock network.
 
 Timing budgets
 --------------
@@ -1025,6 +1236,46 @@ count once, 24 x 2.5 + 2.8 = 62.8 mW. The SRAMs alone draw about 86 mA from
 VDD, all of it in the two clusters along the south edge, where the M5 straps
 cross every SRAM and the M8 and M9 straps feed them from above. The PLL's 4 mA
 within 14 mV allows 3.5 ohm from the feed to its pins.
+
+Routing
+-------
+
+Signal nets are routed on M2 to M7, and the clock trunk on M6 and M7. M8 and
+M9 carry the supply straps alone. Global routing counts less room on the
+crowded lower layers. M6 and M7 carry no cell pins, and over the SRAMs M6 is
+the only east-west layer, so both keep only a small reserve.
+
+.. list-table:: Tracks held back in global routing
+   :header-rows: 1
+
+   * - layer
+     - share held back
+   * - M2
+     - 50%
+   * - M3
+     - 40%
+   * - M4
+     - 20%
+   * - M5
+     - 25%
+   * - M6, M7
+     - 5%
+
+M4 holds back a fifth rather than the usual 30%, because with 30% global
+routing overflowed on M4 alone at the mouths of the SRAM channels.
+
+Global routing does not follow slack (``-critical_nets_percentage 0``). Routes
+that follow slack take the late nets, the SRAM read data among them, onto M6,
+the horizontal layer of least resistance and the only east-west layer over the
+macro row, where one to four gcell edges then ran one track over. On three
+trees the repaired global routes ended with one or two edges over capacity
+without slack, against three or four with it, and timing on the global routes
+stayed met after repair (run 028). The repair on global routes runs in up to
+three rounds, each routing the changed nets again.
+
+Detailed routing starts only from repaired global routes with at most one
+gcell edge over capacity. The aim is none, and release 2.0 started from one, a
+single track of M6 over an SRAM cluster.
 
 Resets, modes and scan
 ----------------------

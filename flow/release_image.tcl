@@ -40,7 +40,19 @@ dict for {group boxes} $groups {
     set y [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] + [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]) / 2}]
     odb::dbObstruction_create $block $mark_layer [expr {$x - $mark}] [expr {$y - $mark}] [expr {$x + $mark}] [expr {$y + $mark}]
 }
-puts "image: [dict size $groups] spare groups marked, forwarded clock nets [join [lsort [dict keys $forwarded]] {, }]"
+# the trunk: the root net from the mux, the spine along the band and the branches to the gap taps
+set trunk {}
+foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(u_clkrst\.u_core_clock_mux\.u_mux|clock_spine|clock_branch_.*)$} [[$iterm getInst] getName]]} {
+            lappend trunk [$net getName]
+        }
+    }
+}
+puts "image: [dict size $groups] spare groups marked, forwarded clock nets [join [lsort [dict keys $forwarded]] {, }], trunk nets [join [lsort $trunk] {, }]"
+foreach name $trunk {
+    dict set forwarded $name 1
+}
 
 # the PLL's surroundings with every clock net, at four times the scale of the whole block
 set box [$block getBBox]
@@ -61,7 +73,7 @@ save_image -resolution [expr {$resolution / 4}] -area [list [expr {$x - $span * 
     -display_option {Misc/Scale\ bar true} \
     $::env(IMAGE_PLL_PNG)
 
-# the whole block with the forwarded clocks' wires alone
+# the whole block with the wires of the forwarded clocks and the trunk alone
 foreach net [$block getNets] {
     if {![dict exists $forwarded [$net getName]] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

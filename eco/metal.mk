@@ -69,16 +69,18 @@ metal-final: $(METAL_BUILD)/final/vdec.gds
 
 # equivalence of an ECO in two steps: the release's placed netlist with the list applied against the
 # changed RTL, with scan_en at 0, then the ECO's routed netlist against that one, register by register
+# a spare flop that holds an RTL register takes its name in a second copy, which the check against
+# the RTL reads
 METAL_PLACED := $(METAL_BUILD)/placed/vdec.v
-METAL_NAMED := $(METAL_BUILD)/placed/vdec_named.v
-$(METAL_PLACED) $(METAL_NAMED) &: $(PLACED_NETLIST) $(ROUTED_NETLIST) $(METAL_LIST) eco/placed_netlist.py checks/netlist.py
+METAL_NAMED := $(if $(METAL_RENAME),$(METAL_BUILD)/placed/vdec_named.v,$(METAL_PLACED))
+$(sort $(METAL_PLACED) $(METAL_NAMED)) &: $(PLACED_NETLIST) $(ROUTED_NETLIST) $(METAL_LIST) eco/placed_netlist.py checks/netlist.py
 	@mkdir -p $(@D)
 	python3 eco/placed_netlist.py --placed $(PLACED_NETLIST) --routed $(ROUTED_NETLIST) \
 	  --connections $(METAL_LIST) --out $(METAL_PLACED) \
-	  $(if $(METAL_RENAME),--rename '$(METAL_RENAME)') --renamed-out $(METAL_NAMED)
+	  $(if $(METAL_RENAME),--rename '$(METAL_RENAME)' --renamed-out $(METAL_NAMED))
 
 .PHONY: metal-equivalence
-metal-equivalence: $(METAL_BUILD)/final/vdec.v $(SYNTH_DIR)/$(TOP).v $(METAL_PLACED)
+metal-equivalence: $(METAL_BUILD)/final/vdec.v $(SYNTH_DIR)/$(TOP).v $(METAL_NAMED)
 	$(call equiv_recipe,$(METAL_BUILD)/equiv,$(METAL_NAMED),$(SYNTH_DIR)/stages)
 	checks/gate_copies --golden $(METAL_PLACED) --candidate $(METAL_BUILD)/final/vdec.v
 	$(call equiv_netlist_recipe,$(METAL_BUILD)/equiv-routed,$(METAL_PLACED),$(METAL_BUILD)/final/vdec.v)

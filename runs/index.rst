@@ -259,7 +259,7 @@ command's are marked (sign-off).
      - 0 router markers, 0 DRC
      - 11,267 um2
    * - 026 release 2.1's power
-     - 6675749 (analysis on branch power)
+     - 6675749
      - sign-off's power check alone: ``power_mw`` 90.41, ``clock_power_mw``
        14.30, ``sequential_power_mw`` 7.99; breakdown of the clock power and
        a tree-stage estimate within 0.04% (3.0% unscaled)
@@ -269,6 +269,36 @@ command's are marked (sign-off).
      - as run 023
      - as run 025
      - 11,267 um2
+   * - 027 load-enable banks behind gates
+     - 33ef0fc (trial, not taken)
+     - synthesis, bench, mutants and coverage pass; the proof against the
+       freeze RTL ends without an answer, so the change is not taken
+     - +27 ps (synthesis estimate)
+     - 
+     - 
+     - 
+     - 
+     - 8,511 um2 (synthesis)
+   * - 028 clock structure trials
+     - 33ef0fc to e7482e1
+     - routed trials on one placement: gates copied and sized (B) against
+       gated trees (A), the trunk rule, tap padding, leads and global routing
+     - +16.0 to +32.3 ps (flow)
+     - 0
+     - +11.7 to +12.8 ps (FF, flow)
+     - 1 to 4 gcell edges
+     - 0 router markers
+     - 
+   * - 029 release 3.0 sign-off
+     - 20fadbe
+     - every check but ``record`` passes, then ``--record``; every project
+       check passes; ``clock_power_mw`` 6.98, ``power_mw`` 83.10
+     - +34.4 ps (sign-off)
+     - 0
+     - +9.3 ps (FF, sign-off)
+     - 3 gcell edges
+     - 0 router markers, 0 DRC
+     - 10,426 um2
 
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
@@ -282,4 +312,6 @@ south forwarded clock taken from the trunk), run 018 release 1.2, run 019
 release 2.0's layout, run 020 release 2.0's sign-off, run 021 release 2.0,
 run 022 ECO 3's mapping onto spare cells, run 023 ECO 3's metal-only stage,
 its baseline, equivalence and checks, run 024 release 2.1's sign-off, run
-025 release 2.1, run 026 release 2.1's power and where its clock power goes.
+025 release 2.1, run 026 release 2.1's power and where its clock power goes,
+run 027 load-enable banks behind new gates (not taken), run 028 release
+3.0's clock structure trials, run 029 release 3.0's sign-off.

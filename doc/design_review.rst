@@ -573,8 +573,10 @@ in die coordinates, as in run 016.
 
 C3, C4 and C5 stayed open on the base layout of releases 2.0 and 2.1, as did
 the one gcell edge of global routing that ends over its adjusted capacity
-against the aim of none (run 020). Release 3.0, a new base layout, takes
-them, and their status below is that of release 2.0.
+against the aim of none (run 020). Release 3.0, a new base layout, took
+them and closed C3, C4 and C5 (run 029), as their status below says. Its
+global routing ends with three such edges, and the row stays open in the
+pending list.
 
 .. list-table::
    :header-rows: 1
@@ -718,8 +720,9 @@ them, and their status below is that of release 2.0.
      - passed in part: the walk from the constrained ports stops with the
        port and cell named on each bad case of ``make
        forwarded-chains-cases`` (a buffer that also clocks a flop, an odd
-       inverter, a clock gate, three ports and one); the tree stage has not
-       run on the layout with it. Taken by release 3.0
+       inverter, a clock gate, three ports and one). Closed by release 3.0,
+       whose tree stage found both chains on the layout and whose lead check
+       passes (run 029)
    * - C4
      - Whether the south pin has a repeater to turn beside the keep-out is
        synthesis's choice, and the RTL way out closes before it is known. Both
@@ -740,9 +743,9 @@ them, and their status below is that of release 2.0.
      - the tree stage's log of each chain, a tree run on a netlist with the two
        ports' drivers swapped, and the lead check
      - passed in part: a south chain of only its port buffer gets a
-       BUFx4f at the keep-out's corner in ``make forwarded-chains-cases``;
-       no tree run on a netlist with the two ports' drivers swapped, and
-       no lead check. Taken by release 3.0
+       BUFx4f at the keep-out's corner in ``make forwarded-chains-cases``.
+       Closed by release 3.0 with its lead check (run 029); no tree run on
+       the whole netlist with the two ports' drivers swapped
    * - C5
      - Nothing in the flow aims the difference of the two leads, and both sides
        of the south lead move. Release 1.2's leads agree within 3.7 ps through
@@ -763,8 +766,8 @@ them, and their status below is that of release 2.0.
        stage's log of the leads
      - passed: the south chain's first repeater is a BUFx4f, sized by
        run 019's measurement, and the lead check passes at every corner
-       (run 020); the script does not aim the leads itself. Open, taken by
-       release 3.0
+       (run 020). Closed by release 3.0, whose tree stage aims the leads at
+       SS and FF and logs them at SS, TT and FF (run 029)
    * - C6
      - Two groups in a gap reach all of it only if they stand low in it. The
        west gap runs from the SRAM cluster at 152.2 to the halo at 188.6 and
@@ -924,7 +927,7 @@ misses (E4) as the trial runs did.
 
 The rows stay as the record of ECO 3. Release 2.1 (commit 6675749) closed
 every row but two. E6 stays open with the metal-only stage for a later ECO,
-and E9's trunk width is open, taken by release 3.0.
+and E9's trunk width was taken by release 3.0, which closed it.
 
 .. list-table::
    :header-rows: 1
@@ -1074,8 +1077,9 @@ and E9's trunk width is open, taken by release 3.0.
      - For ECO 3, the lead check and the clock checks on its layout. For
        the trunk, a later base layout.
      - the lead check on ECO 3's layout
-     - passed for ECO 3 (leads as release 2.0's); the trunk's width is
-       open, taken by release 3.0
+     - passed for ECO 3 (leads as release 2.0's); the trunk's rule is
+       closed by release 3.0, default width with double spacing, which the
+       routed trunk carries (runs 028 and 029)
    * - E10
      - The frozen check could prove that no connection changed but the
        listed ones.
@@ -1118,7 +1122,8 @@ structure by reading, by the kit's Liberty tables and by measurements on two
 trial layouts of release 3.0's netlist, routed from one placement (G6 to G12).
 Variant B has copies alone (871 gates) and variant A gated trees (264 gates,
 161 of them with a tree). Times are at SS with the constraints' derates where
-no corner is named. Every row stays open until release 3.0 is signed off.
+no corner is named. The status of each row is that of release 3.0's layout
+(run 029).
 
 .. list-table::
    :header-rows: 1
@@ -1146,7 +1151,9 @@ no corner is named. Every row stays open until release 3.0 is signed off.
        after sizing, and the first run record lists each gate's master and
        load.
      - the tree stage's log and the record's gate table
-     - open
+     - closed: 846 gates, 74 ICGx1, 97 ICGx2, 308 ICGx3 and 367 ICGx4, none
+       resized or on a DC master after the repairs; insertion and skew 309 and
+       56 ps at SS (run 029)
    * - G2
      - Sign-off counts a register's own clock pin as sequential power, so an
        enable added in the RTL lowers ``sequential_power_mw`` and hardly moves
@@ -1161,7 +1168,7 @@ no corner is named. Every row stays open until release 3.0 is signed off.
        mW, the clock saving and about a third of the register saving.
      - ``clock_power_mw``, ``sequential_power_mw`` and ``power_mw`` in the
        release's record
-     - open
+     - closed: 6.98, 7.95 and 83.10 mW in the record (run 029)
    * - G3
      - The forwarded clocks' lead difference rested on the tree's 20 ps padding
        steps. At SS release 2.1's leads are 147.2 ps north and 139.0 ps south.
@@ -1178,7 +1185,9 @@ no corner is named. Every row stays open until release 3.0 is signed off.
        first repeater or pads the earlier side in finer steps, and logs the
        leads at SS, TT and FF (C5).
      - the tree stage's lead log, and the project's lead check at SS, TT and FF
-     - open
+     - closed: leads 145.3 and 141.8 ps at SS in the tree stage's log, 144.6
+       and 139.8 ps on the routed layout, 107.5 and 107.1 ps at TT, 86.5 and
+       88.6 ps at FF (run 029)
    * - G4
      - The copy rule let one gated net take registers on both sides of the PLL.
        ``u_winfill.g_data[1].u_data_gate`` drives 256 registers, 137 west of
@@ -1193,7 +1202,8 @@ no corner is named. Every row stays open until release 3.0 is signed off.
        sides.
      - the tree stage's span check, and the project's check of clock wires over
        the PLL
-     - open
+     - closed: no gated net spans the PLL, and the PLL clock-wire check passes
+       (run 029)
    * - G5
      - No check could judge "changes no value at a port" for an enable that the
        equivalence tool cannot prove. 378 DFF and 219 SDFF registers on the
@@ -1210,7 +1220,9 @@ no corner is named. Every row stays open until release 3.0 is signed off.
        runs that cover it.
      - the equivalence proof against the freeze commit, and the locked bench
        with its mutants and coverage
-     - open
+     - closed with no RTL change: the load-enable banks behind new gates were
+       not taken, since their proof against the freeze commit ended without an
+       answer (run 027)
    * - G6
      - Nothing keeps the spine off the PLL. The spine drives both gap taps,
        through their delay buffers at about y = 19 um, so its pins lie on both
@@ -1228,7 +1240,8 @@ no corner is named. Every row stays open until release 3.0 is signed off.
        buffer takes the place of the delay buffer that each gap tap takes now.
      - the tree stage's span check with the trunk nets in it, and the PLL
        clock-wire check on the routed layout
-     - open
+     - closed: the spine keeps to the band, and no clock net runs over the PLL
+       (run 029)
    * - G7
      - The taps are balanced before the SRAM clock buffers load their trees.
        The buffers are hung after the padding's last pass, with up to 15.8 fF
@@ -1249,7 +1262,8 @@ no corner is named. Every row stays open until release 3.0 is signed off.
        of the last pass.
      - the tree stage's log of the tap means after the last pass and at its
        end, and the project's clock check at SS
-     - open
+     - closed: a second padding round after the SRAM buffers takes a buffer
+       back from a tap that they made late (runs 028 and 029)
    * - G8
      - The lead trim's sizes are not in order of delay, and its pad is coarser
        than its aim. At the turn's routed load (5.8 fF, a 43 ps edge in) BUFx6f
@@ -1270,7 +1284,9 @@ no corner is named. Every row stays open until release 3.0 is signed off.
        sizes tried again after it.
      - the tree stage's lead log of each step, and the project's lead check at
        SS, TT and FF
-     - open
+     - closed: each size of a chain's first repeater is tried and the nearest
+       kept, the north chain's before any pad; the release needed neither (run
+       029)
    * - G9
      - The lead aim is judged at SS alone, while the difference moves 10 to 12
        ps toward the south pin from SS to FF, and about 3 ps toward north from
@@ -1284,7 +1300,8 @@ no corner is named. Every row stays open until release 3.0 is signed off.
        zero, and the stage logs all three corners. Release 2.0 and trial A
        would then sit within about 6 ps at both ends.
      - the tree stage's lead log at SS, TT and FF, and the project's lead check
-     - open
+     - closed: the aim holds the worst of SS and FF; the tree stage's log reads
+       3.5, 0.5 and 2.7 ps apart at SS, TT and FF (run 029)
    * - G10
      - The padding raises its own aim. A tap that trails the latest by 15 to 35
        ps takes one 20 ps buffer and can end up to 5 ps past it, so that other
@@ -1297,7 +1314,7 @@ no corner is named. Every row stays open until release 3.0 is signed off.
      - Every pass pads toward the latest tap mean of the first pass, so that a
        buffer's overshoot is not chased by the next pass.
      - the tree stage's log of each pass, and the project's clock check at SS
-     - open
+     - closed: one aim for both rounds, 293.9 ps (run 029)
    * - G11
      - Variant A's gated trees add their latency under the tap trees, which the
        tree builder balances to the deepest of them. They reach 103 to 109 ps
@@ -1320,7 +1337,8 @@ no corner is named. Every row stays open until release 3.0 is signed off.
        83.06). The stage logs each gated tree's latency.
      - the tree stage's log of the gated trees, the project's clock check at
        SS, and setup and hold by sign-off
-     - open
+     - closed: gated trees are not taken (run 028), and the gap regions end at
+       the clusters' inner edges
    * - G12
      - The plan, section Clocks, still gives the trunk double width and
        spacing, and neither trial carries the proposed rule. Both declare a
@@ -1336,7 +1354,8 @@ no corner is named. Every row stays open until release 3.0 is signed off.
        outside pin access must carry the rule.
      - the record's table of the trunk's wires, and the project's clock check
        on a layout with the rule
-     - open
+     - closed: the plan states the rule, and the routed trunk carries it with
+       no wire written as TAPER (run 029)
 
 These cases were worked through and gave no finding:
 

@@ -53,9 +53,11 @@ figure = "setup_slack_shift_SS_ns"
 min = 0.0
 
 # clock power at the locked workload, 20% below release 2.1's 14.30 mW, and the total with the clock
-# saving and about a third of the registers' estimated saving; sequential power is recorded beside them
+# saving and about a third of the registers' estimated saving; the record holds a goal's figure only
+# when it is a formula, so the clock and register power are recorded under names of their own
 [[goal]]
-figure = "clock_power_mw"
+figure = "clock_network_power_mw"
+value = "clock_power_mw"
 max = 11.4
 
 [[goal]]
@@ -63,4 +65,5 @@ figure = "power_mw"
 max = 87.0
 
 [[goal]]
-figure = "sequential_power_mw"
+figure = "register_power_mw"
+value = "sequential_power_mw"

@@ -1,11 +1,6 @@
 Hamadan-VDEC integration notes
 ==============================
 
-.. note::
-
-   These notes describe releases 2.0 and 2.1. They will be rewritten for
-   release 3.0, the new base layout in progress, when it is signed off.
-
 ``vdec`` is one hard block of 411.102 x 85.59 um, placed with its long edges
 between the parser cluster to the north and the memory fabric to the south.
 It makes the decode-domain clock with its own PLL and hands it to both
@@ -14,14 +9,19 @@ straps over the whole area, so chip signals must not cross it. The port
 functions, formats and register map are in the interface specification, and
 the outline and clock tree in the plan.
 
-These notes describe release 2.0, a new base layout of the block with the
-same pins, outline, power grid and macro places as releases 1.0 to 1.2. Its
-function is release 1.1's, the register ``FAR_FETCH_CYCLES`` included, both
-forwarded clocks are taken from the net after the PLL's bypass multiplexer,
-and 40 groups of spare cells are placed for metal-only ECOs. The figures are
-those of release 2.0's layout and sign-off (run 020), and its hand-off views
-are in ``handoff/``. The section Changes from release 1.2 lists what an
-integrator of release 1.2 must take up.
+These notes describe release 3.0, a new base layout of the block from RTL
+with the same pins, outline, power grid, macro places and spare groups as
+releases 2.0 and 2.1. Its function is release 2.1's, the flag
+``SET_WRITE_CONFLICT`` included, which the RTL now holds in place of ECO 3's
+spare cells. Its core clock tree is built for power. Each clock gate is copied
+once for every group of at most 24 registers within 20 um and sized for its
+load, which gives 846 gates of ICGx1 to ICGx4 in place of release 2.1's 1,474
+gates on DC masters. No net of the core clock spans the PLL, the clock trunk
+is routed on M6 and M7 at default width with double spacing, and the
+forwarded clocks' leads are trimmed when the tree is built. The figures are
+those of release 3.0's layout, its sign-off run and the project's checks on it
+(run 029), and its hand-off views are in ``handoff/``. The section Changes
+from release 2.1 lists what an integrator of release 2.1 must take up.
 
 Pins
 ----
@@ -191,10 +191,11 @@ gives, at each corner, the latency from the PLL output to each pin (early to
 late, with the 5% derates), its spread, the mean clock arrival at the
 registers behind that edge's ports, and the lead of the pin's middle latency
 over that mean. The mean over every register of the core clock, which is the
-budgets' reference point, is 269.3, 201.0 and 162.7 ps at SS, TT and FF, so
-the south port registers sit 2.5 to 4.6 ps before it and the north ones 4.2
-to 5.1 ps after it. Figures are from the views of release 2.0
-(``handoff/``, run 020) and are in ps.
+budgets' reference point, is 265.1, 197.7 and 160.2 ps at SS, TT and FF. The
+south port registers therefore sit within 2.5 ps of it (2.1 ps after it at SS,
+2.5 ps before it at FF) and the north ones 4.2 to 5.8 ps after it. Figures are
+from the views of release 3.0 (``handoff/``) and the project's lead check on
+its layout, both run 029, and are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -207,46 +208,46 @@ to 5.1 ps after it. Figures are from the views of release 2.0
      - lead of the pin
    * - SS
      - ``clk_out_north``
-     - 117.8 to 134.7
-     - 16.9
-     - 273.5 (229 registers)
-     - 147.2
+     - 116.4 to 133.2
+     - 16.8
+     - 269.3 (229 registers)
+     - 144.6
    * - SS
      - ``clk_out_south``
-     - 119.2 to 136.5
+     - 118.8 to 136.1
      - 17.3
-     - 266.8 (380 registers)
-     - 139.0
+     - 267.2 (380 registers)
+     - 139.8
    * - TT
      - ``clk_out_north``
-     - 90.5 to 103.1
-     - 12.5
-     - 205.9
-     - 109.0
+     - 89.5 to 101.9
+     - 12.4
+     - 203.2
+     - 107.5
    * - TT
      - ``clk_out_south``
      - 83.7 to 95.7
      - 11.9
-     - 197.2
-     - 107.5
+     - 196.8
+     - 107.1
    * - FF
      - ``clk_out_north``
-     - 75.4 to 85.3
-     - 9.9
-     - 167.8
-     - 87.4
+     - 74.5 to 84.4
+     - 9.8
+     - 166.0
+     - 86.5
    * - FF
      - ``clk_out_south``
-     - 64.4 to 73.3
+     - 64.6 to 73.5
      - 8.8
-     - 158.1
-     - 89.2
+     - 157.7
+     - 88.6
 
 Each neighbour should give the registers of its own side of the interface
 an insertion delay from its pin, wire included, equal to that pin's lead, so
-that they see the edge with the block's port registers: about 147, 109 and
-87 ps at SS, TT and FF for the parser cluster from ``clk_out_north``, and
-about 139, 108 and 89 ps for the memory fabric from ``clk_out_south``.
+that they see the edge with the block's port registers: 144.6, 107.5 and
+86.5 ps at SS, TT and FF for the parser cluster from ``clk_out_north``, and
+139.8, 107.1 and 88.6 ps for the memory fabric from ``clk_out_south``.
 Whatever the chip's insertion differs from the lead comes out of the port
 budgets, and must stay within a range that the arcs below set at each
 corner. Its least value is the worst hold arc of the block's inputs less the
@@ -266,50 +267,51 @@ time, because that is when the block's outputs first change.
      - hold left at the inputs with the lead as insertion
    * - SS
      - ``clk_out_north``
-     - 46.4
-     - 284.8
-     - 137.5
-     - 100.8
+     - 43.2
+     - 260.9
+     - 116.3
+     - 101.3
    * - SS
      - ``clk_out_south``
-     - 90.0
-     - 249.4
-     - 110.4
-     - 49.0
-   * - TT
-     - ``clk_out_north``
-     - 45.7
-     - 198.2
-     - 89.2
-     - 63.3
-   * - TT
-     - ``clk_out_south``
-     - 76.1
-     - 182.7
-     - 75.2
-     - 31.4
-   * - FF
-     - ``clk_out_north``
-     - 42.2
-     - 149.2
+     - 78.0
+     - 259.5
+     - 119.7
      - 61.8
-     - 45.3
+   * - TT
+     - ``clk_out_north``
+     - 41.0
+     - 180.6
+     - 73.1
+     - 66.5
+   * - TT
+     - ``clk_out_south``
+     - 65.0
+     - 187.9
+     - 80.8
+     - 42.1
+   * - FF
+     - ``clk_out_north``
+     - 37.4
+     - 134.7
+     - 48.2
+     - 49.2
    * - FF
      - ``clk_out_south``
-     - 66.9
-     - 143.8
-     - 54.6
-     - 22.4
+     - 56.7
+     - 144.8
+     - 56.2
+     - 31.9
 
-With the lead as insertion, the hold budgets of 0 ps keep at least 54.6 ps at
-the block's south outputs and 61.8 ps at its north outputs at FF, for the
+With the lead as insertion, the hold budgets of 0 ps keep at least 48.2 ps at
+the block's north outputs and 56.2 ps at its south outputs at FF, for the
 neighbour's own hold time and the spread of its tree. At its inputs the
-block's registers keep the lead less the input hold, 22.4 ps on the south
+block's registers keep the lead less the input hold, 31.9 ps on the south
 side at FF, to which the neighbour's clock-to-output adds. The worst south
-input is ``fill_valid``, whose hold arc (66.9 ps at FF, 90.0 ps at SS) is that
+input is ``fill_valid``, whose hold arc (56.7 ps at FF, 78.0 ps at SS) is that
 of the enable of the fill path's clock gates. Every other south input needs
-at most 52.4 ps at FF. The south inputs therefore need a neighbour insertion
-of at least about 67 ps at FF less the memory fabric's clock-to-output.
+at most 48.2 ps at FF (``fill_data[244]``). The south inputs therefore need a
+neighbour insertion of at least about 57 ps at FF less the memory fabric's
+clock-to-output.
 
 The timing models give the same relation per port, as setup and hold arcs of
 each input and clock-to-output arcs of each output against the rising edge at
@@ -326,24 +328,34 @@ interface, in ps against the pin's edge:
      - clock to output, max and min
    * - SS
      - north
-     - 297.0
-     - 46.4
-     - 403.4, 284.8
+     - 313.0
+     - 43.2
+     - 398.3, 260.9
    * - SS
      - south
-     - 191.4
-     - 90.0
-     - 432.9, 249.4
+     - 224.1
+     - 78.0
+     - 460.0, 259.5
+   * - TT
+     - north
+     - 203.8
+     - 41.0
+     - 276.3, 180.6
+   * - TT
+     - south
+     - 141.6
+     - 65.0
+     - 328.2, 187.9
    * - FF
      - north
-     - 144.4
-     - 42.2
-     - 206.7, 149.2
+     - 148.2
+     - 37.4
+     - 208.0, 134.7
    * - FF
      - south
-     - 84.6
-     - 66.9
-     - 228.8, 143.8
+     - 97.4
+     - 56.7
+     - 259.5, 144.8
 
 Resets
 ------
@@ -448,15 +460,16 @@ Scan
 ----
 
 The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
-13,154 scan flops, the 40 spare flops among them, and 5 lockup latches. The
+13,155 scan flops, the 40 spare flops among them, and 4 lockup latches. The
 chains are stitched by placement, and a lockup latch is placed where a chain
 passes between the core and ring clock trees. In ``scan_mode`` both trees
 carry ``scan_clk``. ASAP7's scan flop has only an inverting output, and repair
 put inverters on some scan paths, so whether a chain shows the complement of
-what was shifted in is given for each chain.
+what was shifted in is given for each chain. The 846 clock gates are on no
+chain, and ``scan_en`` opens every one of them.
 
 The table comes from the scan hand-off file (Scan chains of vdec, section
-Chains) of release 2.0 (run 020), committed as ``handoff/scan_chains.rst``
+Chains) of release 3.0 (run 029), committed as ``handoff/scan_chains.rst``
 with its JSON twin. ``make views`` writes that file with the other views,
 together with each chain's first and last flop, the full flop order and the
 flops that no chain reaches.
@@ -472,40 +485,40 @@ flops that no chain reaches.
      - ``scan_out``
    * - 0
      - 1,644
-     - core 1 to 1640, ring 1641 to 1644
-     - ``scan_lockup_0_0``
+     - core 1 to 1644
+     - none
      - 6
      - true
    * - 1
      - 1,644
-     - core 1 to 1578, ring 1579 to 1644
-     - ``scan_lockup_1_1``
+     - core 1 to 1617, ring 1618 to 1644
+     - ``scan_lockup_1_0``
      - 0
      - true
    * - 2
-     - 1,644
-     - ring 1 to 74, core 75 to 1644
-     - ``scan_lockup_2_2``
-     - 17
-     - true
-   * - 3
      - 1,645
-     - core 1 to 1602, ring 1603 to 1645
-     - ``scan_lockup_3_3``
-     - 0
+     - core 1 to 1590, ring 1591 to 1645
+     - ``scan_lockup_2_1``
+     - 17
      - complement
+   * - 3
+     - 1,644
+     - core 1 to 1577, ring 1578 to 1644
+     - ``scan_lockup_3_2``
+     - 0
+     - true
    * - 4
      - 1,644
-     - core 1 to 1635, ring 1636 to 1644
-     - ``scan_lockup_4_4``
+     - core 1 to 1597, ring 1598 to 1644
+     - ``scan_lockup_4_3``
      - 0
      - true
    * - 5
-     - 1,644
-     - core 1 to 1644
+     - 1,645
+     - core 1 to 1645
      - none
      - 0
-     - true
+     - complement
    * - 6
      - 1,644
      - core 1 to 1644
@@ -628,14 +641,14 @@ own that reach the south edge beside VDDPLL, for the PLL's return.
      - over the whole block
      - standard cells and 24 SRAMs
      - 2.5%
-     - 2.03%
+     - 2.04%
    * - VSS
      - 19 M9 straps, and 3 over the PLL that reach the south edge
      - over the whole block, and at the center of the south edge beside
        VDDPLL
      - shared by the core and the PLL
      - 2.5%
-     - 2.12%
+     - 2.11%
    * - VDDPLL
      - 3 M9 straps over the PLL, reaching the south edge
      - at the center of the south edge, from its own quiet feed
@@ -643,17 +656,19 @@ own that reach the south edge beside VDDPLL, for the PLL's return.
      - 2%
      - 0.03%
 
-The drops are those of release 2.0 (run 020). They are static, at the
-nominal 0.7 V, with the activity of the bench's workload and every M9 pin held
-at its supply, so they are the block's own share. The chip's drop to those
-pins adds to them, and the chip must keep its own share of each rail's budget
-to what is left. VDDPLL must stay apart from VDD in the chip's grid and be fed
+The drops are those of release 3.0 (run 029). They are static, at the nominal
+0.7 V, with the activity of the bench's workload and every M9 pin held at its
+supply, so they are the block's own share. The worst VDD and VSS drops lie at
+(343.5, 33.8) um, at the cell ``clock_sram_24``. The chip's drop to those pins
+adds to them, and the chip must keep its own share of each rail's budget to
+what is left. VDDPLL must stay apart from VDD in the chip's grid and be fed
 from its own quiet points. The SRAMs' power is taken as 2.5 mW each at full
 access, applied in place of the power data of the kit's SRAM view, and the
 PLL's as 2.8 mW. The kit gives the SRAM a typical timing view only, which the
 sign-off derates by 10% at every corner, so every figure that rests on an
 SRAM's timing or power, the drops included, is an estimate. The total power of
-the workload was 90.4 mW, 62.9 mW of it in the macros.
+the workload was 83.1 mW, 62.9 mW of it in the macros and 7.0 mW in the clock
+network.
 
 Keep-outs
 ---------
@@ -672,7 +687,7 @@ Keep-outs
      - cells, signal wires on M1 to M5, and clock wires on every layer but
        those of the PLL's own clock pins
      - the PLL's own keep-out; the block's signal wires cross it on M6 and M7
-       only (248 nets on M6 and 194 on M7 in release 2.0), and its clock
+       only (291 nets on M6 and 231 on M7 in release 3.0), and its clock
        wires go round it
    * - the south edge beside the PLL
      - anything that loads VDDPLL or the PLL's VSS straps
@@ -685,9 +700,9 @@ Hand-off views
 ``views/``, and ``make handoff`` copies the abstract, the timing models and
 the scan file into ``handoff/``. The sign-off run compares each committed copy
 with the one just built, and passes only if they agree (the timing models
-within 1% or 0.5 ps). The copies in ``handoff/`` are those of release 2.0
-(run 020). The views of releases 1.0 to 1.2 and 2.1 are rebuilt from their
-own commits (see the README).
+within 1% or 0.5 ps). The copies in ``handoff/`` are those of release 3.0
+(run 029). The views of releases 1.0 to 2.1 are rebuilt from their own
+commits (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -728,16 +743,18 @@ own commits (see the README).
      - the merged layout with the kit's cells; the SRAMs and the PLL are empty
        cells of their LEF outlines
    * - PLL views
-     - ``macros/pll_dec/``
+     - ``macros/pll_dec/``, copied to ``views/pll_dec/`` in the build folder
      - LEF, Liberty at SS, TT and FF without power groups, and the
        behavioural model, from their generator
    * - simulation models
      - ``rtl/``, ``macros/``
      - the RTL, the PLL's model and the project's model of the SRAM macro
 
-The netlist, SPEF, DEF and GDS are not committed, as the project commits no
-netlist or layout data. They are rebuilt by ``make views`` from committed
-files.
+Only the abstract, the timing models and the scan file of release 3.0 are
+committed. The netlist, SPEF, DEF and GDS are not, as the project commits no
+netlist or layout data, and ``make views`` rebuilds them from committed files.
+Release 2.1's commit (6675749) differs here, since it keeps compressed copies
+of ECO 3's netlist, GDS and SPEF in ``handoff/vdec_eco3/``.
 
 The PLL's views carry no timing arc or check at its boundary. Each pin is
 connected, timed and constrained as follows. The functional constraints are in
@@ -836,9 +853,9 @@ Spare cells
 
 The block holds 40 spare groups for ECOs in metal alone: 34 on a grid of 2
 rows and 17 columns over the logic band, and 3 in each gap between an SRAM
-cluster and the PLL keep-out. Every register of the block lies within 25 um
-of a group (23.65 um at most). A group stands on one row, named
-``spare_<g>_<kind>`` with g from 0 to 39:
+cluster and the PLL keep-out. Every register of the block lies within 25 um of
+a group (23.71 um at most over 13,129 registers, run 029). A group stands on
+one row, named ``spare_<g>_<kind>`` with g from 0 to 39:
 
 .. list-table::
    :header-rows: 1
@@ -868,141 +885,333 @@ of a group (23.65 um at most). A group stands on one row, named
      - SDFHx1_ASAP7_75t_L
      - D on ``spare_<g>_low``, clock on the core clock tree, on a scan chain
 
-The 400 spare cells take 44.9 um2, apart from the design's 67,838 cells. The
-gates, the tie cell and its net are dont_touch, and the groups are fixed in
-place. An ECO takes a gate by moving its inputs from ``spare_<g>_low`` to
-the nets it needs and its output to its loads, and routes only those nets
-again. A spare flop is already clocked and on its chain, so a register added
-by an ECO keeps full scan: its D moves to the new logic and its QN may drive
-functional loads besides the next scan input. The scan file names each spare
-flop's chain and position. The metal-only stage in ``eco/`` takes a
-connection list, rewires the listed spares and pins, and routes only the
-nets that the list touches while every other wire stays as it was; ECO 3
-(section Release 2.1) is its first use.
+The 400 spare cells take 44.9 um2, apart from the design's 66,761 other
+standard cells (run 029). The gates, the tie cell and its net are dont_touch,
+and the groups are fixed in place. An ECO takes a gate by moving its inputs
+from ``spare_<g>_low`` to the nets it needs and its output to its loads, and
+routes only those nets again. A spare flop is already clocked and on its
+chain, so a register added by an ECO keeps full scan: its D moves to the new
+logic and its QN may drive functional loads besides the next scan input. The
+scan file names each spare flop's chain and position. The metal-only stage in
+``eco/`` takes a connection list, rewires the listed spares and pins, and
+routes only the nets that the list touches while every other wire stays as it
+was. Run with an empty list on release 3.0's layout, it gives back the
+release's DEF unchanged (run 029).
 
-Changes from release 1.2
+Release 2.1 took 14 spare cells of groups 3 and 20 for ECO 3. ECO 3 is part of
+the RTL of release 3.0, so every spare is free: all 40 groups, and all 360
+cells besides the tie cells, among them 40 spare flops.
+
+Changes from release 2.1
 ------------------------
 
-* The function is release 1.1's, and the pins, the outline, the power grid
-  and the abstract are unchanged (``handoff/vdec.lef`` equals release 1.2's).
-* Every cell has a new place. The timing models, the SPEF and the forwarded
-  clocks' leads are release 2.0's, and both neighbours' clock trees must be
-  built to the leads in Port timing: 147.2 and 139.0 ps at SS against
-  release 1.2's 134.5 and 131.5 ps.
-* The south inputs' worst hold arc is 66.9 ps at FF (``fill_valid``), against
-  51.7 ps in release 1.2, so the memory fabric's least insertion rises by
-  about 15 ps.
-* The scan chains hold 1,644 and 1,645 flops, the spare flops among them, and
-  their order and polarity are new. Chip scan patterns must take release
-  2.0's scan file.
-* No clock wire crosses the PLL. The reference clock reaches it through a
-  buffer above its pin, and the south forwarded clock runs round the
-  keep-out's north-east corner.
-* Hold at FF by sign-off is at least 6 ps in both modes, as in releases 1.1
-  and 1.2.
-
-Release 2.1
------------
-
-Release 2.1 is release 2.0 with ECO 3, a change in metal alone:
-``CORE_STATUS`` bit 1 is ``SET_WRITE_CONFLICT`` (interface specification,
-section Core-domain registers). The flag is built from spare cells of groups
-3 and 20, rewired in metal from the ECO's connection list by the metal-only
-stage (plan, section Metal-only ECOs). No cell was added,
-removed, moved or resized, and the fill is release 2.0's.
+Release 3.0 is laid out anew from the RTL frozen at commit 33ef0fc, which
+holds release 2.1's function, ``SET_WRITE_CONFLICT`` in ``CORE_STATUS`` bit 1
+included (interface specification, section Core-domain registers). The pins,
+the outline, the macro places, the power grid, the spare groups and the
+constraints are release 2.1's. Every standard cell has a new place, and the
+core clock tree has the structure of the plan (sections Clocks and Clock
+power). The clock check on the routed layout gives an insertion of 309.1 ps
+and a skew of 56.0 ps at SS (192.5 and 38.2 ps at FF) against 350 and 80 ps
+(run 029), where release 2.1 had 313 and 53 ps at SS (run 028).
 
 .. list-table:: What changes for the chip
    :header-rows: 1
 
    * - view
-     - release 2.1 against release 2.0
+     - release 3.0 against release 2.1
    * - pins, outline and abstract
-     - unchanged; ``handoff/vdec.lef`` serves both releases, and sign-off
-       holds the abstract cut from release 2.1's layout equal to it byte for
-       byte
-   * - base layers and M8, M9 with their vias
-     - unchanged
-   * - M1 to M7 and the vias between them
-     - the wiring of 29 nets, about 500 um in all, most of it on M5 to M7;
-       the wiring of every other net is release 2.0's
-   * - netlist
-     - 15 cells change connections (14 spares and the read multiplexer
-       ``_064289_``) and 13 nets are new; the spare flop ``spare_20_flop``
-       holds the flag, and ``_064288_`` drives nothing
-   * - SPEF
-     - the 29 nets and the coupling of their neighbours
+     - unchanged. ``handoff/vdec.lef`` equals release 2.1's
+       ``handoff/vdec_eco3/vdec.lef`` of commit 6675749 byte for byte, and
+       sign-off holds it equal to the abstract cut from release 3.0's layout
    * - timing models
-     - every arc within 0.5 ps of release 2.0's except the input
-       ``hdr_data[2]``, whose setup and hold arcs move by up to 2.6 ps at SS
-       (1.7 ps at TT, 1.2 ps at FF) where new wires run beside its path; the
-       forwarded clocks' arcs are release 2.0's within 0.05 ps
+     - every arc is new, and most move by tens of ps (Timing models below).
+       The worst arc of each interface is in Port timing
+   * - forwarded clocks
+     - the leads move by at most 2.7 ps and the spreads by about 0.1 ps
+       (Forwarded clocks below)
    * - scan chains
-     - unchanged; the spare flop that holds the flag keeps its place on
-       chain 6 as flop 132 of the scan file
-   * - GDS
-     - release 2.0's with the wiring changes above
+     - new order and lengths, 13,155 flops against 13,154 and 4 lockup
+       latches against 5. Chains 2, 5 and 7 now show the complement at
+       ``scan_out``, where chains 3 and 7 did. Chip scan patterns must take
+       release 3.0's scan file
+   * - netlist, SPEF, GDS
+     - new, and built by ``make views`` alone (Hand-off views)
+   * - clock gates
+     - 846 gates, ICGx1 74, ICGx2 97, ICGx3 308 and ICGx4 367 (none needed
+       ICGx5), against 1,474 on DC masters. Each drives at most 24 registers
+   * - power and drop
+     - 7.31 mW less power in the workload, with 7.32 mW less clock power
+       (Power and drop below)
+   * - sign-off timing
+     - setup at SS +34.4 ps against +36.1 ps, and hold at FF, the worst of
+       both modes, +9.3 ps against +13.3 ps, above the 6 ps that the project
+       keeps for flat chip timing (run 029 and run 024)
+   * - spare cells
+     - all 360 free, where release 2.1 used 14 for ECO 3 (Spare cells)
 
-Release 2.1's views are built by make from its commit (6675749), as the
-README gives, into ``build/vdec_eco3/views/``: the abstract, the timing
-models at SS, TT and FF, the scan file, the SDC of each mode, the netlist,
-the GDS and the SPEF of each corner (the three SPEF files are one
-extraction, since one set of RC rules serves every corner). The netlist,
-GDS and SPEF are build outputs, as for release 2.0. ECO 3's sign-off run
-holds the abstract, the timing models, the scan file and the SDC equal to
-the copies that the commit keeps.
+Timing models
+~~~~~~~~~~~~~
 
-.. list-table:: Spare cells used by ECO 3 and left
+Each arc of release 3.0's timing models was compared with the same arc of
+release 2.1's (``handoff/vdec_eco3/vdec_ss.lib`` and its TT and FF twins of
+commit 6675749) by ``scripts/liberty_compare.py OLD NEW``. The script takes
+each pair of tables over the index range that both cover, interpolating
+where their indices differ, and reports the least and greatest change of
+every kind of arc in each port group. The north and south arcs are single
+values at zero input transition and the constraints' 5 fF load, and the
+ring's are tables. The table gives the changes in ps, release 3.0 less
+release 2.1. The early clock-to-output arcs are those that the models give
+with an ``sdf_cond``.
+
+.. list-table:: Changes of the timing arcs, release 3.0 less release 2.1 (ps)
    :header-rows: 1
 
-   * - group
-     - used
-     - left
-   * - 3
-     - ``inv_0``, ``nand_0``, ``nand_1``, ``nor_0``, ``nor_1``, ``ao22``
-     - ``inv_1``, ``buf``, ``flop``
-   * - 20
-     - ``inv_0``, ``inv_1``, ``nand_0``, ``nand_1``, ``nor_0``, ``nor_1``,
-       ``ao22``, ``flop``
-     - ``buf``
-   * - 0 to 2, 4 to 19, 21 to 39
-     - none
-     - all nine cells of each
+   * - corner
+     - ports
+     - setup
+     - hold
+     - clock to output, late
+     - clock to output, early
+   * - SS
+     - north
+     - -45.7 to +87.6
+     - -68.9 to +42.5
+     - -34.1 to -2.5
+     - -26.0 to -3.4
+   * - SS
+     - south
+     - -79.3 to +51.8
+     - -88.2 to +66.0
+     - -67.5 to +86.1
+     - -59.3 to +82.8
+   * - SS
+     - ring
+     - -79.9 to +162.5
+     - -97.8 to +73.5
+     - -23.9 to +119.7
+     - -24.6 to +117.8
+   * - TT
+     - north
+     - -25.1 to +47.1
+     - -36.7 to +36.4
+     - -24.6 to -0.3
+     - -18.6 to -1.0
+   * - TT
+     - south
+     - -46.5 to +33.1
+     - -63.3 to +35.3
+     - -43.6 to +69.7
+     - -38.3 to +65.9
+   * - TT
+     - ring
+     - -48.3 to +111.6
+     - -62.0 to +43.3
+     - -9.3 to +86.6
+     - -10.1 to +84.4
+   * - FF
+     - north
+     - -14.3 to +31.6
+     - -25.2 to +10.6
+     - -19.8 to +1.2
+     - -15.0 to +0.6
+   * - FF
+     - south
+     - -25.6 to +23.5
+     - -48.9 to +17.9
+     - -29.4 to +62.9
+     - -25.9 to +57.2
+   * - FF
+     - ring
+     - -32.5 to +83.3
+     - -40.8 to +29.6
+     - -3.5 to +65.9
+     - -4.2 to +63.9
 
-Of the 360 spare cells that can be used (the tie cells aside), 14 are used
-and 346 are left, among them 39 spare flops.
+The greatest moves at SS are the setup and hold arcs of ``hdr_data[5]``
+(+87.6 and -68.9 ps), the hold arc of ``fill_valid`` (-88.2 ps) and the
+clock-to-output arcs of ``recon_data[13]`` (+86.1 ps) and ``fetch_data[10]``
+(-67.5 ps). The ring ports move most, up to +162.5 ps for the setup arc of
+``ring_rst_n`` and +119.7 ps for the clock-to-output of ``ring_out_data[1]``,
+against the ring clock's 10 ns and its 4 ns budgets. The scan outputs that a
+ring register drives carry clock-to-output arcs against ``ring_clk`` that
+move by -54.5 to +103.1 ps at SS. Chain 0 now ends on a core flop, so
+``scan_out[0]`` has lost its arcs, and chain 2 ends on a ring register, so
+``scan_out[2]`` has gained them. ``scan_out[2]`` and ``scan_out[3]`` now carry
+``same_signal`` as the complement of ``ring_out_data[0]`` and
+``ring_out_data[7]``, which their last flops drive.
+
+The pin ``ring_clk`` keeps its own arcs. At SS its minimum period rises by
+210.5 ps to 1,110.1 ps, its clock tree path by 5.1 to 9.7 ps, and its pulse
+width moves by -1.5 to +4.6 ps. The output transitions change by -73.7 to
++153.9 ps at SS. Every input's pin capacitance is within 0.8 fF of release
+2.1's, except ``pll_ref_clk`` (-1.4 fF) and ``scan_en`` (16.8 to 7.1 fF). On
+the outputs, 58 south outputs (51 bits of ``recon_data``, 6 of ``fetch_data``
+and ``recon_first``) now show a pin capacitance over 10 fF, up to 28.4 fF at
+``recon_data[56]``, where release 2.1 had 9.7 fF at most, and 79 outputs allow
+92.16 fF of load against 51. The cell's area attribute falls from 18,736.7 to
+17,894.8 um2. No arc of release 2.1 is missing from release 3.0 but those of
+``scan_out[0]``.
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+The forwarded clocks' attributes are new figures of the same kind, on the
+same pins. Release 2.1's leads and spreads are those of its timing models
+(commit 6675749), and release 3.0's those of its timing models and the lead
+check (run 029). The pins' capacitance moves by less than 0.02 fF.
+
+.. list-table:: Forwarded clocks (ps)
+   :header-rows: 1
+
+   * - corner
+     - pin
+     - lead, release 2.1
+     - lead, release 3.0
+     - spread, release 2.1
+     - spread, release 3.0
+   * - SS
+     - ``clk_out_north``
+     - 147.3
+     - 144.6
+     - 16.9
+     - 16.8
+   * - SS
+     - ``clk_out_south``
+     - 139.0
+     - 139.8
+     - 17.3
+     - 17.3
+   * - TT
+     - ``clk_out_north``
+     - 109.1
+     - 107.5
+     - 12.5
+     - 12.4
+   * - TT
+     - ``clk_out_south``
+     - 107.5
+     - 107.1
+     - 11.9
+     - 11.9
+   * - FF
+     - ``clk_out_north``
+     - 87.5
+     - 86.5
+     - 9.9
+     - 9.8
+   * - FF
+     - ``clk_out_south``
+     - 89.2
+     - 88.6
+     - 8.8
+     - 8.8
+
+The two leads differ by 4.8 ps at SS, 0.3 ps at TT and 2.1 ps at FF. The
+range of insertion that each neighbour may use moves with the arcs. At FF the
+worst south input hold falls from 66.9 to 56.7 ps, so the memory fabric's
+least insertion falls by about 10 ps, and the north outputs first change
+134.7 ps after the pin's edge against 149.2 ps, so the parser cluster's
+greatest insertion falls by about 14.5 ps.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Release 2.1's figures are sign-off's power check of a clean rebuild of its
+commit (run 026), and release 3.0's are its sign-off run (run 029). Both take
+the workload ``test=workload`` at TT, in mode ``func``, on the parasitics that
+sign-off extracts from the final layout.
+
+.. list-table:: Sign-off's power (mW)
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 3.0
+     - goal
+   * - ``power_mw``
+     - 90.41
+     - 83.10
+     - at most 87.0
+   * - ``clock_power_mw``
+     - 14.30
+     - 6.98
+     - at most 11.4
+   * - ``sequential_power_mw``
+     - 7.99
+     - 7.95
+     - 
+   * - ``combinational_power_mw``
+     - 5.25
+     - 5.30
+     - 
+   * - ``macro_power_mw`` (24 SRAMs at 2.5, the PLL at 2.8)
+     - 62.87
+     - 62.87
+     - 
+
+.. list-table:: Static drop, sign-off's ``ir`` check (run 024 for release 2.1, run 029 for release 3.0)
+   :header-rows: 1
+
+   * - net
+     - release 2.1
+     - release 3.0
+     - limit
+   * - VDD
+     - 2.03%
+     - 2.04%
+     - 2.5%
+   * - VSS
+     - 2.12%
+     - 2.11%
+     - 2.5%
+   * - VDDPLL
+     - 0.03%
+     - 0.03%
+     - 2%
+
+Sign-off's ``ir_drop_pct`` is the worst of the three, 2.11% (14.8 mV on VSS).
 
 Sign-off's clock figures
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's ``clock_skew_ns`` and ``clock_latency_ns`` are the largest
-spread and the largest mean arrival over every clock, mode and corner. Both
-come from ``scan_clk`` in the ``shift`` mode at SS, which reaches the ring
-node's registers through the ring clock's tree and the core's through the
-core clock's tree, about 90 ps later. The core clock in ``func`` mode is the
-one that the chip times.
+spread and the largest mean arrival over every clock, mode and corner. In
+release 3.0, as in release 2.1, both come from ``scan_clk`` in the ``shift``
+mode at SS, which reaches the ring node's registers through the ring clock's
+tree and the core's through the core clock's tree. Its earliest sink is a ring
+register (``u_ring.out_data[5]``, 339.5 ps). The core clock in ``func`` mode
+is the one that the chip times, and its spread at SS falls from 48.0 to
+36.7 ps.
 
-.. list-table:: Clock arrival at the register clock pins, from sign-off's timing of release 2.1 (run 024)
+.. list-table:: Clock arrival at the register clock pins, from sign-off's timing (run 024 for release 2.1, run 029 for release 3.0)
    :header-rows: 1
 
    * - clock, mode, corner
      - sinks
-     - mean arrival
-     - spread (earliest to latest)
+     - mean arrival, release 3.0
+     - spread, release 3.0 (earliest to latest)
+     - mean and spread, release 2.1
    * - ``scan_clk``, ``shift``, SS
      - 13,169
-     - 417.0 ps (``clock_latency_ns``)
-     - 103.3 ps (``clock_skew_ns``), 346.4 to 449.7 ps
+     - 433.1 ps (``clock_latency_ns``)
+     - 117.6 ps (``clock_skew_ns``), 339.5 to 457.2 ps
+     - 417.0 ps, 103.3 ps
    * - ``core_clk``, ``func``, SS
-     - 12,968
-     - 272.6 ps
-     - 48.0 ps, 244.8 to 292.8 ps
+     - 12,969
+     - 266.9 ps
+     - 36.7 ps, 249.5 to 286.2 ps
+     - 272.6 ps, 48.0 ps
    * - ``ring_clk``, ``func``, SS
-     - 201
-     - 257.3 ps
-     - 20.7 ps
+     - 200
+     - 274.5 ps
+     - 6.5 ps, 269.2 to 275.7 ps
+     - 257.3 ps, 20.7 ps
 
-Release 2.0's figures are the same within 0.2 ps (103.1 ps spread and 417
-ps mean for ``scan_clk``, run 020).
+The core clock's mean at SS, 266.9 ps, is sign-off's
+``clock_arrival_core_clk_func_SS_ns``. The lead check's mean of 265.1 ps in
+Port timing is taken over 12,993 registers at the middle of their early and
+late arrivals, so the two differ by about 2 ps.
 
 What the chip must hold
 -----------------------
@@ -1032,21 +1241,24 @@ Not checked
    * - item
      - reason
    * - the block's timing models against flat timing of the chip
-     - there is no chip netlist yet. The models were read in a small top in
-       two timers (``make views-model-check``), which shows that their arcs
-       are used, not that they equal flat timing
+     - there is no chip netlist yet. Release 3.0's models were read in a small
+       top in two timers (``make views-model-check``, run 029), which shows
+       that their arcs are used, not that they equal flat timing
    * - hold inside the block in flat chip timing
-     - not run. The block's own hold margin at FF by sign-off is given in the
-       README for each release, and flat timing can read a few ps less than
-       the block alone
+     - not run. The block's own hold margin at FF by sign-off is 9.3 ps in
+       both modes (run 029), and flat timing can read a few ps less than the
+       block alone
    * - the neighbours' insertion range at both of its ends
      - the models were read in the small top with the forwarded clocks as
        the block gives them, not with a neighbour's tree at the least and
        greatest insertion of the Port timing section
    * - coupling of the signal nets that cross the PLL on M6 and M7
-     - no clock wire crosses the PLL in release 2.0, but 248 signal nets on
-       M6 and 194 on M7 do, above its M1 to M5 blockage. The PLL has no model
-       of its sensitivity to such wires
+     - no clock wire crosses the PLL in release 3.0, but 291 signal nets on
+       M6 and 231 on M7 do, above its M1 to M5 blockage. The PLL check also
+       counts 20 nets with M5 over the PLL's outline. Eighteen of them are
+       the nets on its own signal pins, and the other two land a via at its
+       edge with at most 0.16 um of M5. The PLL has no model of its
+       sensitivity to such wires
    * - SRAM timing and power
      - the kit's SRAM has a typical view only, derated by 10%, and no layout,
        so every figure that rests on it is an estimate and the GDS holds
@@ -1057,22 +1269,32 @@ Not checked
    * - scan capture and test coverage
      - only shift is timed (mode ``shift``) and simulated through every
        chain. Capture with ``scan_en`` low, the switching of ``scan_en``, and
-       fault coverage were not analysed
-   * - dynamic drop and electromigration
-     - only static drop was analysed, and the kit gives no current limits
-   * - mutants of the flag logic of release 2.1
-     - none of sign-off's drawn mutants fell in the flag's logic. Six
-       variants made by hand (flag set a cycle early and late, the other
-       set's count, no reset, cleared by bit 0, cleared by any write with bit
-       1 high) were each caught by the patched bench, the last after writes
-       of all ones to ``MB_COUNT`` and ``FAR_FETCH_CYCLES`` were added; the
-       variants are not kept in the repository
+       fault coverage were not analysed. Every equivalence proof of the
+       routed netlist holds ``scan_en`` at 0 and leaves the scan outputs out
+   * - dynamic drop, electromigration and glitch power
+     - only static drop was analysed, and the kit gives no current limits.
+       Sign-off's activity comes from a simulation without cell delays, so
+       its power leaves glitches out
+   * - mutants of the flag logic of ``SET_WRITE_CONFLICT``
+     - the flag is now RTL, but none of the mutants that sign-off drew in run
+       029 fell in its logic. The bench is release 2.1's, which caught each of
+       six variants of the flag (set a cycle early and late, the other set's
+       count, no reset, cleared by bit 0, cleared by any write with bit 1
+       high). The variants are not kept in the repository
    * - a write in the first core cycle after ``PLL_CONTROL`` and cold resets
      - the ring node refuses a core access until it sees the core out of
        reset, so the bench tests the earliest write that the node serves
        after each of these resets (found to one ring cycle), not the first
        core cycle
-   * - the clock trunk's width
-     - release 2.0's trunk wires on M6 and M7 are of default width, not the
-       double width and spacing that the plan names (design review, E9);
-       the clock checks and the lead check pass on both releases
+   * - the clock trunk's double spacing
+     - sign-off's routing check holds nets of a non-default rule to the LEF's
+       spacing, not to the rule's. The trunk's double spacing on M6 and M7
+       rests on the router, which wrote none of the trunk's wire as TAPER in
+       release 3.0's routing
+   * - design rules over the whole block
+     - sign-off's DRC deck ran on 76 of the die's 378 windows, and its
+       37,748 markers in 16 rules that stock blocks break too were not
+       judged. The SRAMs and the PLL are black boxes of their LEF pins
+   * - devices in LVS
+     - the kit has no LVS deck for ASAP7. Sign-off traced the GDS's metal
+       and vias to the cells' pins, without extracting any device

@@ -74,9 +74,22 @@ second round) and the leads:
 
 The leads were within the 6 ps aim at SS and FF from the start, so the
 south chain's first repeater kept its BUFx4f and no pad was added. The
-trunk carries its rule: the router wrote none of its wire as TAPER::
+trunk carries its rule: the router wrote none of its wire as TAPER, and the
+final DEF gives the spine its rule and its M6 and M7 wires at the rule's
+default width, only the pin patches being tapered::
 
     [INFO DRT-9922] 0 um of the wire of nets with a non-default rule are written as TAPER.
+
+    - clock_spine_clock ( clock_spine Y ) ( clock_tap_0 A ) ... + USE CLOCK + NONDEFAULTRULE clock_trunk
+      + ROUTED M4 TAPER ( 379413 59436 ) RECT ( 8 -12 52 12 )
+      NEW M6 ( 31696 59920 ) ( 81680 * )
+      NEW M7 ( 224144 44496 ) ( * 59088 )
+
+``runs/029-gates.tsv`` lists each of the 146 gates of synthesis with its
+instances, registers, masters and the range of their loads. It is written
+from the tree stage's log by ``python3 scripts/gate_table.py
+build/vdec/cts/log.txt``, and the log has the master and load of each of the
+846 gates.
 
 Release 2.1 against release 3.0
 -------------------------------

@@ -1,5 +1,5 @@
 Release 3.0 clock structure: trials on one placement
-===================================================
+====================================================
 
 Release 2.1's tree stage copied each clock gate until a copy drove at most 16
 registers within 12 um, and its repair after the tree swapped the copies to

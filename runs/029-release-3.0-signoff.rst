@@ -91,6 +91,22 @@ from the tree stage's log by ``python3 scripts/gate_table.py
 build/vdec/cts/log.txt``, and the log has the master and load of each of the
 846 gates.
 
+.. image:: 029-layout.png
+   :width: 800
+   :alt: release 3.0's layout with the clock trunk and the forwarded clocks
+
+The layout (``make release-images``): the spare groups marked, and the wires
+of the trunk (the root north from the mux, the spine along the band and the
+branches down to the gap taps) and of the two forwarded clocks.
+
+.. image:: 029-pll.png
+   :width: 800
+   :alt: the PLL's surroundings with every clock net
+
+The PLL's surroundings at four times the scale, with every clock net: the
+gap taps' branches and the south forwarded clock turn beside the keep-out,
+and only the PLL's own output and reference nets reach its pins.
+
 Release 2.1 against release 3.0
 -------------------------------
 

@@ -299,6 +299,16 @@ command's are marked (sign-off).
      - 3 gcell edges
      - 0 router markers, 0 DRC
      - 10,426 um2
+   * - 030 release 3.0
+     - 8c63a0f
+     - SIGNOFF PASS of ``vdec`` with the release bars from a clean checkout;
+       every project check passes; CI 11 of 11
+     - +34.4 ps (sign-off)
+     - 0
+     - +9.3 ps (FF, sign-off)
+     - 3 gcell edges
+     - 0 router markers, 0 DRC
+     - 10,426 um2
 
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
@@ -314,4 +324,5 @@ run 022 ECO 3's mapping onto spare cells, run 023 ECO 3's metal-only stage,
 its baseline, equivalence and checks, run 024 release 2.1's sign-off, run
 025 release 2.1, run 026 release 2.1's power and where its clock power goes,
 run 027 load-enable banks behind new gates (not taken), run 028 release
-3.0's clock structure trials, run 029 release 3.0's sign-off.
+3.0's clock structure trials, run 029 release 3.0's sign-off, run 030
+release 3.0.

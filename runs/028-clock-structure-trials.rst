@@ -190,6 +190,11 @@ Global routing without slack (``-critical_nets_percentage 0``):
      - 3
      - 1
 
+On the release's own tree (run 029) the flow's routes without slack ended
+with three edges, and taking M6's 5% reserve off the macro row alone, with the
+band's kept, gave three as well (one on B4's tree), so that was not kept
+either.
+
 Timing on the global routes stayed met after repair (+27.8 ps at SS on the
 last tree, against +24.9 ps with slack). The flow routes without slack since,
 and detailed routing starts from at most one edge. Letting clock nets that

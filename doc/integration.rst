@@ -403,6 +403,39 @@ stops the PLL, the core and both neighbours, then write ``PLL_CONFIG``, write
 0 to ``PLL_CONTROL`` and wait for ``LOCK``. The configuration pins never move
 while the PLL runs.
 
+Fast grade
+~~~~~~~~~~
+
+The interface specification, section Speed grades, defines a fast grade at
+1.25 GHz (``PLL_CONFIG`` 0x0032). Release 3.0 is signed off at the standard
+grade alone (0.8889 ns at SS), so a release 3.0 part must be run at 0x002D.
+The fast grade needs a layout signed off at 0.800 ns. The testbench already
+runs every one of its runs at either configuration (run 031).
+
+On a part of the fast grade the start-up of Power-up changes in step 3 only:
+
+#. Hold ``rst_n``, ``ring_rst_n`` and ``scan_mode`` low, and start
+   ``pll_ref_clk`` and ``ring_clk``.
+#. Release ``ring_rst_n``. ``PLL_CONTROL`` reads 1 and ``PLL_CONFIG`` 0x002D.
+#. Write 0x0032 to ``PLL_CONFIG`` and read it back.
+#. Write 0 to ``PLL_CONTROL``.
+#. Read ``STATUS`` until ``LOCK`` is 1, then release ``rst_n`` and read it
+   until ``CORE_IN_RESET`` is 0. The core now runs at 1.25 GHz, and both
+   clock outputs carry it.
+#. Write the configuration sets.
+
+A warm reset, a loss of lock and a ``PLL_CONTROL`` restart keep 0x0032. A
+cold reset and every scan session return ``PLL_CONFIG`` to 0x002D, so the
+chip starts again from step 2. Both neighbours then see the forwarded clocks
+at 1.25 GHz and must meet their side of the port budgets at 0.800 ns.
+
+The fast grade rests on one open dependency. The plan takes the PLL's period
+jitter as 20 ps at 1.25 GHz, as at 1.125 GHz, so the setup uncertainty stays
+27 ps and the hold uncertainty 8 ps. That the PLL locks at a multiplier of 50
+with that jitter has to be confirmed by the PLL's owner. The block's PLL model
+only divides the reference period by the configuration and says nothing about
+lock range or jitter.
+
 Warm reset, cold reset and loss of lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

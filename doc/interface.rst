@@ -569,6 +569,70 @@ has been asserted for at least one ring cycle, so they never move while the PLL
 runs. A lock loss while the PLL is out of reset sets ``LOCK_LOST``, however
 short, and holds the core in reset until lock returns.
 
+Speed grades
+~~~~~~~~~~~~
+
+The core clock is the 25 MHz reference times the feedback multiplier divided
+by the reference divider. The block comes in two speed grades, which differ
+only in the configuration that the chip writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``PLL_CONFIG``
+     - multiplier
+     - divider
+     - core clock
+     - period
+   * - standard
+     - 0x002D
+     - 45
+     - 1
+     - 1.125 GHz
+     - 0.8889 ns
+   * - fast
+     - 0x0032
+     - 50
+     - 1
+     - 1.25 GHz
+     - 0.800 ns
+
+Every part starts at the standard grade, because 0x002D is the reset value.
+A part of the fast grade is run by writing 0x0032 to ``PLL_CONFIG`` while
+``PLL_CONTROL`` is 1 and then writing 0 to ``PLL_CONTROL``, the sequence that
+any configuration takes. The core leaves reset at 1.25 GHz once the PLL locks.
+A part of the fast grade also runs at the standard grade. The function, every
+cycle count and ``FAR_FETCH_CYCLES`` are the same at both grades. Only the
+number of core cycles that a ring access spans changes.
+
+.. list-table:: The configuration over resets and modes
+   :header-rows: 1
+
+   * - event
+     - ``PLL_CONFIG``
+     - the PLL afterwards
+   * - ``rst_n`` low (warm reset)
+     - kept
+     - keeps running at the configured grade
+   * - PLL lock lost
+     - kept
+     - locks again at the configured grade
+   * - ``PLL_CONTROL`` set to 1
+     - kept, and may be written
+     - starts with the value that ``PLL_CONFIG`` holds when ``PLL_CONTROL``
+       is cleared
+   * - ``ring_rst_n`` low (cold reset)
+     - returns to 0x002D, and ``PLL_CONTROL`` to 1
+     - starts at the standard grade unless 0x0032 is written again before
+       ``PLL_CONTROL`` is cleared
+   * - ``scan_mode`` high
+     - loaded with chain data by scan shift. The PLL is in reset and its
+       configuration pins hold 0x002D whatever the register holds
+     - ``scan_mode`` falls only while ``ring_rst_n`` is low, so the register
+       is back at 0x002D and the fast grade is written again, as after a cold
+       reset
+
 Core-domain registers
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -67,3 +67,28 @@ max = 87.0
 [[goal]]
 figure = "register_power_mw"
 value = "sequential_power_mw"
+
+# variants of the SET_WRITE_CONFLICT logic that the bench must catch
+[[fault]]
+patch = "tests/faults/conflict_set_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/conflict_set_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/conflict_other_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/conflict_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/conflict_clear_bit0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/conflict_clear_any_address.patch"
+fails = "bench"

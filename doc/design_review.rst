@@ -1389,3 +1389,136 @@ These cases were worked through and gave no finding:
   sign-off's 6.96 mW, so the scale holds for copies of 24 registers. Variant B
   meets both goals (``clock_power_mw`` 6.96 of 11.4, ``power_mw`` 83.06 of
   87.0), with ``sequential_power_mw`` at 7.94 mW.
+
+Release 4.0: the 1.25 GHz speed grade
+-------------------------------------
+
+Release 4.0 is release 3.0's block signed off with the core clock at 0.800 ns
+at SS, so that a part runs at 1.25 GHz with ``PLL_CONFIG`` 0x0032. Function,
+outline, pins, macro places, spare groups and clock structure stay. The plan
+closes the failing stages by synthesis and repair at 0.800 ns, then retiming
+inside the stages, then SLVT, and adds a pipeline stage only within the
+latency goal. The testbench takes the PLL configuration first, and is locked
+before the grade is laid out.
+
+One reviewer, given the requirements and the plan with its section on
+release 4.0, read release 3.0 as it landed (interface specification, plan,
+the RTL of the fill unit, header and reconstruction, the constraints, the
+bench and its vectors) and its sign-off timing at SS in the func mode, with
+each slack taken 88.9 ps lower for the grade. Rows that rest on release 4.0's
+RTL or layout stay open until that release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - H1
+     - A register on ``fetch_ready`` breaks the fetch port's handshake. The
+       block sends on that port, so its valid and data in cycle t+1 depend on
+       whether the fabric took a transfer in cycle t. With ready low in t-1
+       and high in t and t+1, request A is sent twice with one serial and the
+       fabric returns 96 beats that are not owed. With ready high in t-1 and
+       low in t, request B loads over A, and prediction waits for A's strip
+       forever. At 0.800 ns the 25 endpoints behind ``fetch_ready`` miss by
+       up to 49.3 ps (``fetch_serial[10]``).
+     - high
+     - No register on ``fetch_ready``. It drives only the load enables of the
+       port registers in the cycle that it is seen. The next serial and
+       request are computed a cycle ahead, so the enable selects between held
+       values, and the port registers sit beside the pins behind a buffer tree
+       of their own.
+     - the bench's ``backpressure`` and far-row runs, setup at SS on the
+       south input group
+     - open: release 4.0's RTL and layout
+   * - H2
+     - The latency room was charged to the wrong path. The latency run's 22
+       cycles single-reference come from the residual path (macroblocks of
+       six coefficient beats, 16 cycles and one a beat), and the prediction
+       path takes about 17 single-reference and 22 bidirectional. Most
+       failing stages at the grade are on the residual path: the inverse
+       DCT's row input to row (-54.5 ps), pair rows and transpose to column
+       (-50.0, -49.4 ps), column to residual (-38.7 ps) and the intake's
+       stages (-40.6 to -11.6 ps). A header register and one stage in each of
+       the row and column passes give 25 cycles on the latency run's
+       macroblocks 1 and 7, over the limit of 24.
+     - high
+     - The plan states the room per path: 2 cycles on the residual path,
+       about 7 and 10 on the prediction path. ``hdr_valid`` reaches only the
+       valid flags and ``hdr_ready``, since the header's data and spare data
+       load whenever their slot is free, with no stage added. The intake and
+       inverse DCT close by retiming and SLVT before any stage is added
+       there, and every added stage enters the latency tables of both paths.
+     - the bench's ``latency`` run and its limit of 24 cycles on every
+       single-reference macroblock
+     - open: release 4.0's RTL
+   * - H3
+     - No sign-off figure gives the core period. Sign-off's ``period_ns`` is
+       the first clock's, the 25 MHz reference, which the record holds as
+       40 ns. ``core_clk`` is created on the PLL's output pin, so there is no
+       port period for it, and a goal of ``period_ns`` at most 0.8 fails every
+       run.
+     - medium
+     - No period goal. A project check reads ``core_clk``'s period from
+       sign-off's effective constraints at SS and the core period that the
+       workload run measured, and fails unless both are 0.800 ns within 1%,
+       with a must-fail case at 0.8889 ns.
+     - that check in ``make signoff`` and its must-fail case
+     - open: release 4.0's constraints and check
+   * - H4
+     - The bench cannot take a run at each configuration, and its default
+       power run would be the standard grade's. design.json lists twelve runs,
+       sign-off's limit, so a run at 0x0032 beside each one fails the bench
+       check. With no configuration given, the runs use 0x002D, so the
+       workload, and sign-off's power with it, would run at 0.8889 ns against
+       constraints at 0.800 ns, about a tenth low with nothing to say so.
+     - medium
+     - The testbench takes the configuration from ``+pll_config``, writes it
+       before the PLL starts and after every reset that restores the reset
+       value, and checks the core period against it. For the grade every one
+       of the twelve entries carries 0x0032. A run record shows once, by the
+       simulator outside sign-off, that all twelve runs pass at 0x002D and
+       0x0032 with the same cycle figures, and the period check of H3 holds
+       the workload's clock.
+     - run 031 (the twelve runs at both configurations, on the RTL and on
+       release 3.0's final netlist); H3's check
+     - testbench closed in run 031; the entries at 0x0032 and the period
+       check open until release 4.0
+   * - H5
+     - The SRAMs' power at 1.25 GHz is understated. The specification's
+       2.5 mW an SRAM at full access is a 1.125 GHz figure. With the same
+       energy an access an SRAM draws 2.78 mW at 1.25 GHz, so the 24 macros
+       draw 66.7 mW rather than 60.0 and the block about 92 mW against
+       sign-off's figure of about 85 mW. The drop with the scaled current is
+       about 2.35% on VSS.
+     - low
+     - The specification's 2.5 mW stays sign-off's macro power. The
+       integration notes give the grade's power and drop with the SRAMs
+       scaled, as estimates, beside sign-off's figures.
+     - the integration notes' power table, and a drop run with the scaled
+       macro power
+     - open: release 4.0's layout
+
+These cases were worked through and gave no finding:
+
+* The budgets at 0.800 ns: 734.4 ps a stage, 397.1 ps from the north pins and
+  311.6 ps from the south pins to their first register.
+* The SRAM read path at +17.7 and +29.7 ps and the read address at +53.7 ps,
+  against the SRAM's minimum period of 157 ps.
+* The outputs: ``recon_data`` at +34 ps and ``fetch_valid`` at +45 ps.
+  ``recon_ready`` into the output gate's enable sits at +0.1 ps and is to be
+  watched.
+* The ring crossings at 800 ps, with +19.8 ps from the ring to the core.
+* Hold, since the RTL has no falling-edge flops or latches and the func
+  constraints no multicycle paths, so it does not depend on the period.
+* The configuration 0x0032 in the PLL model and the rule that the
+  configuration pins move only while the PLL is held in reset.
+* The workload's cycle figures, which do not depend on the period, and
+  throughput with added prediction stages (12 inverse DCT cycles a macroblock
+  against 40).
+* Power and drop with the specification's SRAM figure (85.35 mW, about 2.2%),
+  insertion, skew and SLVT.

@@ -1309,11 +1309,14 @@ Not checked
        Sign-off's activity comes from a simulation without cell delays, so
        its power leaves glitches out
    * - mutants of the flag logic of ``SET_WRITE_CONFLICT``
-     - the flag is now RTL, but none of the mutants that sign-off drew in run
-       029 fell in its logic. The bench is release 2.1's, which caught each of
-       six variants of the flag (set a cycle early and late, the other set's
-       count, no reset, cleared by bit 0, cleared by any write with bit 1
-       high). The variants are not kept in the repository
+     - none of the mutants that sign-off drew in run 029 fell in the flag's
+       logic. In their place, six variants of the flag are faults of the
+       sign-off configuration, each a patch of the RTL that the bench must
+       fail: set a cycle early and a cycle late, judged against the other
+       set's count, kept over a reset, cleared by bit 0, and cleared by any
+       write with bit 1 high. Sign-off's faults check catches all six, in the
+       ``config_sets`` and ``warm_reset`` runs. Other changes to the flag's
+       logic are covered only as far as these runs reach
    * - a write in the first core cycle after ``PLL_CONTROL`` and cold resets
      - the ring node refuses a core access until it sees the core out of
        reset, so the bench tests the earliest write that the node serves

@@ -126,6 +126,43 @@ early: $(EARLY_INPUT) $(SRAM_LIB)
 bench: $(SRAM_LIB)
 	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/signoff-bench
 
+# every bench run at both speed grades, on the RTL and on a final netlist as sign-off's gate-level runs take
+# it, in the simulator outside sign-off; GATESIM_DIR holds sign-off's flat.sv and models.sv of that netlist
+.PHONY: grade-runs
+GRADE_DIR := build/grade
+GRADE_CONFIGS := 002D 0032
+GRADE_JOBS ?= 4
+GATESIM_DIR ?= $(SIGNOFF_OUT)/gatesim/final
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PACKAGES = $(filter %_pkg.sv,$(RTL_FILES) $(BENCH_FILES))
+BENCH_SOURCES = $(filter-out %_pkg.sv,$(RTL_FILES) $(BENCH_FILES))
+KIT_CELLS := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := macros/pll_dec/pll_dec.sv macros/fakeregfile_128x64/fakeregfile_128x64.sv
+
+# the kit has cell models in RVT alone, so the LVT cells of the RTL come from a renamed copy
+grade-runs:
+	@test -f $(GATESIM_DIR)/flat.sv -a -f $(GATESIM_DIR)/models.sv || { \
+	  echo "grade-runs: sign-off's gate-level inputs flat.sv and models.sv are not in $(GATESIM_DIR);" \
+	    "run the sign-off or give their folder as GATESIM_DIR"; exit 1; }
+	@rm -rf $(GRADE_DIR) && mkdir -p $(GRADE_DIR)/rtl $(GRADE_DIR)/netlist
+	@ls $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v > /dev/null
+	@cat $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v > $(GRADE_DIR)/cells.v
+	@cat $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' >> $(GRADE_DIR)/cells.v
+	@echo "grade-runs: building the bench on the RTL"
+	@$(BENCH_VERILATE) --Mdir $(GRADE_DIR)/rtl/obj $(BENCH_PACKAGES) $(MACRO_MODELS) $(BENCH_SOURCES) \
+	  -v $(GRADE_DIR)/cells.v > $(GRADE_DIR)/rtl/build.log 2>&1 || { tail -20 $(GRADE_DIR)/rtl/build.log; exit 1; }
+	@$(MAKE) -s -C $(GRADE_DIR)/rtl/obj $(BENCH_COMPILE) > $(GRADE_DIR)/rtl/compile.log 2>&1 \
+	  || { tail -20 $(GRADE_DIR)/rtl/compile.log; exit 1; }
+	@echo "grade-runs: building the bench on $(GATESIM_DIR)/flat.sv"
+	@$(BENCH_VERILATE) --Mdir $(GRADE_DIR)/netlist/obj $(GATESIM_DIR)/flat.sv $(BENCH_PACKAGES) \
+	  $(GATESIM_DIR)/models.sv $(BENCH_SOURCES) > $(GRADE_DIR)/netlist/build.log 2>&1 \
+	  || { tail -20 $(GRADE_DIR)/netlist/build.log; exit 1; }
+	@$(MAKE) -s -C $(GRADE_DIR)/netlist/obj $(BENCH_COMPILE) > $(GRADE_DIR)/netlist/compile.log 2>&1 \
+	  || { tail -20 $(GRADE_DIR)/netlist/compile.log; exit 1; }
+	python3 scripts/grade_runs.py --jobs $(GRADE_JOBS) --configs $(GRADE_CONFIGS) --out $(GRADE_DIR) \
+	  --bench rtl=$(GRADE_DIR)/rtl/obj/bench --bench netlist=$(GRADE_DIR)/netlist/obj/bench \
+	  --start netlist="$(NETLIST_START)"
+
 .PHONY: design-check
 design-check: $(SRAM_LIB)
 	$(SIGNOFF_RUN) --only lock,design --out build/signoff-design

@@ -309,6 +309,17 @@ command's are marked (sign-off).
      - 3 gcell edges
      - 0 router markers, 0 DRC
      - 10,426 um2
+   * - 031 testbench at both speed grades
+     - 8c63a0f, bench adf9de5
+     - bench, mutants and coverage pass (partial sign-off); 48 of 48 runs
+       pass at 0x002D and 0x0032 on the RTL and on release 3.0's final
+       netlist
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
@@ -325,4 +336,4 @@ its baseline, equivalence and checks, run 024 release 2.1's sign-off, run
 025 release 2.1, run 026 release 2.1's power and where its clock power goes,
 run 027 load-enable banks behind new gates (not taken), run 028 release
 3.0's clock structure trials, run 029 release 3.0's sign-off, run 030
-release 3.0.
+release 3.0, run 031 the testbench at both speed grades.

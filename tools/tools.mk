@@ -15,13 +15,20 @@ SIM = poppy sim
 # gate-level simulation of a netlist with the kit's cell models, timing checks off
 NETLIST_SIM = poppy sim -nospecify --threads 2 --build-threads 2
 
-# the testbench outside sign-off, built as sign-off builds its bench and gate-level runs: the simulator's
-# Verilator mode writes the model and its makefile, which BENCH_COMPILE then runs
+# the testbench outside sign-off, built as sign-off builds its bench and gate-level runs
 BENCH_VERILATE = poppy verilate --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe \
   --prefix Vbench --top-module vdec_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
   --output-split-cfuncs 1000
-BENCH_COMPILE = -f Vbench.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=
+
+# $(call bench_build_recipe,OUT_DIR,FILES,LIBRARY_FILE) builds OUT_DIR/obj/bench
+# The simulator's Verilator mode writes the model and its makefile, and that makefile compiles it.
+define bench_build_recipe
+	@$(BENCH_VERILATE) --Mdir $(1)/obj $(2) $(if $(3),-v $(3)) > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+	@$(MAKE) -s -C $(1)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  > $(1)/compile.log 2>&1 || { tail -20 $(1)/compile.log; exit 1; }
+endef
 
 # a netlist run starts from random values, from sign-off's first random start
 NETLIST_START = +verilator+rand+reset+2 +verilator+seed+1

@@ -149,16 +149,10 @@ grade-runs:
 	@cat $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v > $(GRADE_DIR)/cells.v
 	@cat $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' >> $(GRADE_DIR)/cells.v
 	@echo "grade-runs: building the bench on the RTL"
-	@$(BENCH_VERILATE) --Mdir $(GRADE_DIR)/rtl/obj $(BENCH_PACKAGES) $(MACRO_MODELS) $(BENCH_SOURCES) \
-	  -v $(GRADE_DIR)/cells.v > $(GRADE_DIR)/rtl/build.log 2>&1 || { tail -20 $(GRADE_DIR)/rtl/build.log; exit 1; }
-	@$(MAKE) -s -C $(GRADE_DIR)/rtl/obj $(BENCH_COMPILE) > $(GRADE_DIR)/rtl/compile.log 2>&1 \
-	  || { tail -20 $(GRADE_DIR)/rtl/compile.log; exit 1; }
+	$(call bench_build_recipe,$(GRADE_DIR)/rtl,$(BENCH_PACKAGES) $(MACRO_MODELS) $(BENCH_SOURCES),$(GRADE_DIR)/cells.v)
 	@echo "grade-runs: building the bench on $(GATESIM_DIR)/flat.sv"
-	@$(BENCH_VERILATE) --Mdir $(GRADE_DIR)/netlist/obj $(GATESIM_DIR)/flat.sv $(BENCH_PACKAGES) \
-	  $(GATESIM_DIR)/models.sv $(BENCH_SOURCES) > $(GRADE_DIR)/netlist/build.log 2>&1 \
-	  || { tail -20 $(GRADE_DIR)/netlist/build.log; exit 1; }
-	@$(MAKE) -s -C $(GRADE_DIR)/netlist/obj $(BENCH_COMPILE) > $(GRADE_DIR)/netlist/compile.log 2>&1 \
-	  || { tail -20 $(GRADE_DIR)/netlist/compile.log; exit 1; }
+	$(call bench_build_recipe,$(GRADE_DIR)/netlist,$(GATESIM_DIR)/flat.sv $(BENCH_PACKAGES) $(GATESIM_DIR)/models.sv \
+	  $(BENCH_SOURCES))
 	python3 scripts/grade_runs.py --jobs $(GRADE_JOBS) --configs $(GRADE_CONFIGS) --out $(GRADE_DIR) \
 	  --bench rtl=$(GRADE_DIR)/rtl/obj/bench --bench netlist=$(GRADE_DIR)/netlist/obj/bench \
 	  --start netlist="$(NETLIST_START)"

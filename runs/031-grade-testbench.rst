@@ -101,7 +101,7 @@ The bench, mutants and coverage on the sources::
 
     make bench SIGNOFF_JOBS=4
 
-The 48 runs, in 128 to 148 s at four runs at a time (two trials)::
+The 48 runs, in 128 to 148 s at four runs at a time (three trials)::
 
     make grade-runs GATESIM_DIR=/var/cache/r30-gatesim
 
@@ -111,10 +111,11 @@ flattened) and ``models.sv`` (the cell models from Liberty, with the macro
 models included). Without it the target looks in the sign-off run's own
 ``build/signoff/vdec/gatesim/final``, and it fails with a message when the
 two files are not there. The target builds both benches with
-``BENCH_VERILATE`` and ``BENCH_COMPILE`` and starts each netlist run with
-``NETLIST_START``, the variables of the tools' make include (the simulator's
-Verilator mode with sign-off's build options, and
-``+verilator+rand+reset+2 +verilator+seed+1``)::
+``bench_build_recipe``, which runs ``BENCH_VERILATE`` (the simulator's
+Verilator mode with sign-off's build options) and then the makefile that it
+writes, and it starts each netlist run with ``NETLIST_START``
+(``+verilator+rand+reset+2 +verilator+seed+1``). All three are in the tools'
+make include::
 
     $(BENCH_VERILATE) --Mdir build/grade/rtl/obj rtl/vdec_pkg.sv
       macros/pll_dec/pll_dec_test_pkg.sv tb/vdec_tb_pkg.sv macros/pll_dec/pll_dec.sv
@@ -124,11 +125,11 @@ Verilator mode with sign-off's build options, and
       rtl/vdec_intake.sv rtl/vdec_idct4_pass.sv rtl/vdec_idct4.sv rtl/vdec_interp_lane.sv
       rtl/vdec_interp.sv rtl/vdec_recon.sv rtl/vdec.sv tb/vdec_tb_source.sv tb/vdec_tb_sink.sv
       tb/vdec_tb_fabric.sv tb/vdec_tb_ring.sv tb/vdec_tb.sv -v build/grade/cells.v
-    make -s -C build/grade/rtl/obj $(BENCH_COMPILE)
+    make -s -C build/grade/rtl/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=
     $(BENCH_VERILATE) --Mdir build/grade/netlist/obj /var/cache/r30-gatesim/flat.sv rtl/vdec_pkg.sv
       macros/pll_dec/pll_dec_test_pkg.sv tb/vdec_tb_pkg.sv /var/cache/r30-gatesim/models.sv
       rtl/vdec_sync.sv ... rtl/vdec.sv tb/vdec_tb_source.sv ... tb/vdec_tb.sv   (as above)
-    make -s -C build/grade/netlist/obj $(BENCH_COMPILE)
+    make -s -C build/grade/netlist/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=
     build/grade/rtl/obj/bench PLUSARGS +period_ns=40 +pll_config=CONFIG
     build/grade/netlist/obj/bench $(NETLIST_START) PLUSARGS +period_ns=40 +pll_config=CONFIG
 

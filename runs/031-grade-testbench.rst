@@ -103,10 +103,10 @@ The bench, mutants and coverage on the sources::
 
 The 48 runs, in 128 to 148 s at four runs at a time (three trials)::
 
-    make grade-runs GATESIM_DIR=/var/cache/r30-gatesim
+    make grade-runs GATESIM_DIR=DIR
 
-``GATESIM_DIR`` holds sign-off's gate-level inputs of release 3.0's final
-layout, ``flat.sv`` (the final netlist exported from the final DEF and
+``DIR`` was a copy of the gate-level folder of run 029's sign-off run, so
+it holds sign-off's inputs of release 3.0's final layout, ``flat.sv`` (the final netlist exported from the final DEF and
 flattened) and ``models.sv`` (the cell models from Liberty, with the macro
 models included). Without it the target looks in the sign-off run's own
 ``build/signoff/vdec/gatesim/final``, and it fails with a message when the
@@ -126,8 +126,8 @@ make include::
       rtl/vdec_interp.sv rtl/vdec_recon.sv rtl/vdec.sv tb/vdec_tb_source.sv tb/vdec_tb_sink.sv
       tb/vdec_tb_fabric.sv tb/vdec_tb_ring.sv tb/vdec_tb.sv -v build/grade/cells.v
     make -s -C build/grade/rtl/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=
-    $(BENCH_VERILATE) --Mdir build/grade/netlist/obj /var/cache/r30-gatesim/flat.sv rtl/vdec_pkg.sv
-      macros/pll_dec/pll_dec_test_pkg.sv tb/vdec_tb_pkg.sv /var/cache/r30-gatesim/models.sv
+    $(BENCH_VERILATE) --Mdir build/grade/netlist/obj DIR/flat.sv rtl/vdec_pkg.sv
+      macros/pll_dec/pll_dec_test_pkg.sv tb/vdec_tb_pkg.sv DIR/models.sv
       rtl/vdec_sync.sv ... rtl/vdec.sv tb/vdec_tb_source.sv ... tb/vdec_tb.sv   (as above)
     make -s -C build/grade/netlist/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE=
     build/grade/rtl/obj/bench PLUSARGS +period_ns=40 +pll_config=CONFIG

@@ -320,6 +320,17 @@ command's are marked (sign-off).
      -
      -
      -
+   * - 032 sign-off with the grade testbench and faults
+     - 210e969
+     - SIGNOFF PASS of ``vdec`` with the release bars from a clean checkout,
+       faults 6 of 6; every project check passes; 48 of 48 grade runs; CI
+       11 of 11
+     - +34.4 ps (sign-off)
+     - 0
+     - +9.3 ps (FF, sign-off)
+     - 3 gcell edges
+     - 0 router markers, 0 DRC
+     - 10,426 um2
 
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
@@ -336,4 +347,5 @@ its baseline, equivalence and checks, run 024 release 2.1's sign-off, run
 025 release 2.1, run 026 release 2.1's power and where its clock power goes,
 run 027 load-enable banks behind new gates (not taken), run 028 release
 3.0's clock structure trials, run 029 release 3.0's sign-off, run 030
-release 3.0, run 031 the testbench at both speed grades.
+release 3.0, run 031 the testbench at both speed grades, run 032 the
+sign-off with it and the flag's faults.

@@ -1545,6 +1545,18 @@ The ``FIGURE`` lines of the workload run become the sign-off goals
        and core reads at a 5 MHz core clock, each followed by a
        ``PLL_CONTROL`` write
 
+Every run takes the PLL configuration of its core clock from
+``+pll_config`` (hex, such as ``+pll_config=0032``), and the reset value
+0x002D without it. The bench writes the configuration while ``PLL_CONTROL``
+is 1 before each cold start, checks the measured core period against it,
+and times its waits, watchdog and searches in cycles of that period. The
+sign-off configuration lists the twelve runs without the plusarg, so they run
+at 1.125 GHz; ``make grade-runs`` runs all twelve at 0x002D and 0x0032 on
+the RTL and on the final netlist outside sign-off. The cycle figures do not
+depend on the configuration. The six faults of the sign-off configuration
+(tests/faults/) are variants of the ``SET_WRITE_CONFLICT`` logic that the
+bench must fail.
+
 The four-state reset check (tests/reset_x/) runs in the four-state simulator.
 It fails if any control output is unknown after reset, or if the PLL's reset
 and configuration pins move through ``func``, 2,000 shift cycles and ``func``

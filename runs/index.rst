@@ -331,6 +331,16 @@ command's are marked (sign-off).
      - 3 gcell edges
      - 0 router markers, 0 DRC
      - 10,426 um2
+   * - 033 rebuild on a new machine
+     - 1463622
+     - SIGNOFF PASS of ``vdec`` with the release bars from a clean checkout,
+       faults 6 of 6; release 3.0's DEF; CI 11 of 11
+     - +34.4 ps (sign-off)
+     - 0
+     - +9.3 ps (FF, sign-off)
+     - 3 gcell edges
+     - 0 router markers, 0 DRC
+     - 10,426 um2
 
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
@@ -348,4 +358,5 @@ its baseline, equivalence and checks, run 024 release 2.1's sign-off, run
 run 027 load-enable banks behind new gates (not taken), run 028 release
 3.0's clock structure trials, run 029 release 3.0's sign-off, run 030
 release 3.0, run 031 the testbench at both speed grades, run 032 the
-sign-off with it and the flag's faults.
+sign-off with it and the flag's faults, run 033 its rebuild on a new
+machine.

@@ -69,18 +69,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=intra",
-      "+test=backpressure +seed=1",
-      "+test=far_pan",
-      "+test=far_both",
-      "+test=far_strip",
-      "+test=chroma_beats",
-      "+test=latency",
-      "+test=warm_reset",
-      "+test=lock_drop",
-      "+test=ring_reset",
-      "+test=config_sets"
+      "+test=workload +pll_config=0032",
+      "+test=intra +pll_config=0032",
+      "+test=backpressure +seed=1 +pll_config=0032",
+      "+test=far_pan +pll_config=0032",
+      "+test=far_both +pll_config=0032",
+      "+test=far_strip +pll_config=0032",
+      "+test=chroma_beats +pll_config=0032",
+      "+test=latency +pll_config=0032",
+      "+test=warm_reset +pll_config=0032",
+      "+test=lock_drop +pll_config=0032",
+      "+test=ring_reset +pll_config=0032",
+      "+test=config_sets +pll_config=0032"
     ]
   },
   "spec": "doc/interface.rst",

@@ -52,13 +52,14 @@ min = 0.0
 figure = "setup_slack_shift_SS_ns"
 min = 0.0
 
-# clock power at the locked workload, 20% below release 2.1's 14.30 mW, and the total with the clock
-# saving and about a third of the registers' estimated saving; the record holds a goal's figure only
-# when it is a formula, so the clock and register power are recorded under names of their own
+# clock power and the total at the locked workload at 1.25 GHz: release 3.0's 6.98 mW of clock power
+# scaled by the clock and 5% added, and release 3.0's total, which leaves about 7% for the grade's
+# upsizing and SLVT; the record holds a goal's figure only when it is a formula, so the clock and
+# register power are recorded under names of their own
 [[goal]]
 figure = "clock_network_power_mw"
 value = "clock_power_mw"
-max = 11.4
+max = 8.2
 
 [[goal]]
 figure = "power_mw"

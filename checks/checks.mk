@@ -4,10 +4,10 @@ CHECKS_DIR := $(FLOW_BUILD)/checks
 CHECK_CASES := tests/cases/checks
 CHECK_TOOLS = PNR="$(PNR)" NETLIST_SIM="$(NETLIST_SIM)"
 
-.PHONY: checks scan-shift clock-tree slvt-share vddpll-drop pll-views-check
+.PHONY: checks scan-shift clock-tree slvt-share vddpll-drop pll-views-check core-period
 checks:
 	@$(CHECK_TOOLS) checks/run_all --logs $(CHECKS_DIR); status=$$?; \
-	for check in spare-cells pll-clock-wires clock-leaves forwarded-clocks; do \
+	for check in spare-cells pll-clock-wires clock-leaves forwarded-clocks core-period; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; exit $$status
 
@@ -26,6 +26,10 @@ vddpll-drop:
 pll-views-check:
 	checks/pll_views
 
+# core_clk's period in the constraints that sign-off timed and as the workload run measured it
+core-period:
+	checks/core_period --run $(SIGNOFF_OUT)
+
 # small bad inputs, each of which its check must refuse for the reason named
 # $(call refused,LOG,PATTERN,WHAT), right after the check has run
 refused = status=$$?; \
@@ -37,10 +41,10 @@ refused = status=$$?; \
 BROKEN_DIR := $(CHECKS_DIR)/broken
 
 .PHONY: checks-broken scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken \
-  abstract-broken scan-chains-broken pll-views-broken
+  abstract-broken scan-chains-broken pll-views-broken core-period-broken
 checks-broken: scan-shift-broken clock-tree-broken slvt-share-broken vddpll-drop-broken gate-copies-broken \
   abstract-broken scan-chains-broken pll-views-broken spare-cells-broken spare-cells-unlisted-broken \
-  pll-clock-wires-broken forwarded-clocks-broken forwarded-chains-cases
+  pll-clock-wires-broken forwarded-clocks-broken forwarded-chains-cases core-period-broken
 
 scan-shift-broken:
 	@mkdir -p $(BROKEN_DIR)
@@ -92,6 +96,18 @@ pll-views-broken:
 	  $(call refused,$(BROKEN_DIR)/pll_views_lef.log,^FAIL .*_ss.lib has the pin cfg\[7\]$(comma) which the LEF lacks,a LEF without cfg[7])
 	@checks/pll_views --liberty ss $(CHECK_CASES)/pll_views/lock_input_ss.lib > $(BROKEN_DIR)/pll_views_lib.log 2>&1; \
 	  $(call refused,$(BROKEN_DIR)/pll_views_lib.log,^FAIL .*lock_input_ss.lib: lock is input$(comma) the LEF,a Liberty file with lock as an input)
+
+# a run at the former grade's 888.9 ps, and a workload log without the period line
+core-period-broken:
+	@mkdir -p $(BROKEN_DIR)
+	@checks/core_period --run $(CHECK_CASES)/core_period/slow --design $(CHECK_CASES)/core_period/slow/design.json \
+	  > $(BROKEN_DIR)/core_period_slow.log 2>&1; \
+	  $(call refused,$(BROKEN_DIR)/core_period_slow.log,^FAIL core_clk is 0.8889 ns in the SS func constraints,core_clk at 888.9 ps)
+	@grep -q '^FAIL the workload run measured 0.8889 ns' $(BROKEN_DIR)/core_period_slow.log \
+	  || { echo "the measured period of 888.9 ps was not refused"; exit 1; }
+	@checks/core_period --run $(CHECK_CASES)/core_period/unmeasured \
+	  --design $(CHECK_CASES)/core_period/unmeasured/design.json > $(BROKEN_DIR)/core_period_unmeasured.log 2>&1; \
+	  $(call refused,$(BROKEN_DIR)/core_period_unmeasured.log,^FAIL .*/run.test=workload$(comma)pll_config=0032.log has no line with "core clock period",a workload log without the period line)
 
 # the tree stage's forwarded clock chains on small netlists: two good pairs and a south chain of its
 # port buffer alone, which takes a turn buffer, and bad chains and ports, each of which must stop it

@@ -186,6 +186,17 @@ drop-maps:
 	    --png $(SIGNOFF_OUT)/ir/$$net.drop.png || exit 1; \
 	done
 
+# power and static drop with each SRAM's power scaled to the 1.25 GHz clock, an estimate beside sign-off's
+SRAM_SCALED_OUT := build/signoff-sram-scaled
+.PHONY: sram-scaled-power
+sram-scaled-power:
+	@start=$$(date +%s); \
+	signoff run signoff/vdec_sram_scaled.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --only power,ir --out $(SRAM_SCALED_OUT); \
+	status=$$?; \
+	echo "estimate run: $$(( $$(date +%s) - start )) s"; \
+	python3 scripts/sram_scaled_power.py $(SRAM_SCALED_OUT)/report.json $(addprefix --net ,$(DROP_NETS)); \
+	exit $$(( status | $$? ))
+
 # placed macros and supplies, which the early sign-off run does not judge
 place-check: $(PLACED_DEF)
 	DEF_LEFS="$(FLOW_LEFS)" DEF_IN=$(PLACED_DEF) \

@@ -4,8 +4,10 @@ Hamadan-VDEC plan
 Hamadan-VDEC is one flat block, ``vdec``, in ASAP7. It reconstructs MPEG-2
 pictures at half resolution in each direction for up to 48 HD feeds, from the
 coefficient and header streams of the parser cluster and the reference pixels
-that the memory fabric returns. It runs at 1.125 GHz (0.8889 ns) on the clock
-of its own PLL, ``pll_dec``, keeps a window of each of two reference pictures
+that the memory fabric returns. It runs on the clock of its own PLL,
+``pll_dec``, at 1.125 GHz (0.8889 ns) with the PLL's reset configuration and
+at 1.25 GHz (0.800 ns) in the fast speed grade, for which it is laid out and
+signed off. It keeps a window of each of two reference pictures
 in 24 two-port SRAMs of the kit (``fakeregfile_128x64``), and is planned at
 about 50,000 standard cells. The ports, formats and registers are specified
 in the interface specification. Every count in this plan is planned until a
@@ -838,7 +840,7 @@ Clocks
      - modes
    * - ``core_clk``
      - PLL output pin ``clk_out``
-     - 0.8889 ns
+     - 0.800 ns (0.8889 ns at the reset configuration)
      - datapath, SRAMs, core registers
      - ``func``
    * - ``ring_clk``
@@ -1077,8 +1079,8 @@ The delay buffers of early taps are not on the latest path. The skew target is
 Clock power
 ~~~~~~~~~~~
 
-Sign-off holds ``clock_power_mw`` to at most 11.4 mW and ``power_mw`` to at
-most 87.0 mW at the locked workload, at TT on the parasitics that it extracts
+Sign-off holds ``clock_power_mw`` to at most 8.2 mW and ``power_mw`` to at
+most 87.0 mW at the locked workload at 1.25 GHz, at TT on the parasitics that it extracts
 from the final layout, and records ``sequential_power_mw`` beside them. Its
 power check counts an instance as clock power when one of its outputs carries
 a clock: the tree's buffers, the clock gates and the clock multiplexers. A
@@ -1145,13 +1147,23 @@ the clock network.
 Timing budgets
 --------------
 
-At SS, 0.63 V and 100 C, the period less 27 ps of uncertainty and 5% of
-derate leaves (888.9 - 27) x 0.95 = 819 ps, about 820 ps a stage. A stage
+The layout is timed at the fast grade's 0.800 ns. A part at the reset
+configuration (0.8889 ns) then meets every setup path too, and hold does not
+depend on the period. At SS, 0.63 V and 100 C, the period less 27 ps of
+uncertainty and 5% of derate leaves (800 - 27) x 0.95 = 734 ps a stage. A stage
 holds a 16-bit add and a small multiplexer, or one 8 x 8 product.
 
-Every port has its register beside the pin. The north budget of 355 ps leaves
-(888.9 - 355 - 27) x 0.95 = 482 ps for the pin to its register, and the south
-budget of 445 ps leaves 396 ps.
+Every port has its register beside the pin. The port budgets are absolute,
+because the neighbours' logic does not speed up with the grade. The north
+budget of 355 ps leaves (800 - 355 - 27) x 0.95 = 397 ps for the pin to its
+register, and the south budget of 445 ps leaves 312 ps. The fetch port sends,
+so ``fetch_ready`` must steer the request registers in the cycle that it is
+seen and is never registered. It reaches only the load enables of the port's
+valid flags, request and serial and the two registers that count requests
+sent, and the next serial is held a cycle ahead, so that the enable selects
+between registers. ``hdr_valid`` reaches only the header port's valid flags
+and ``hdr_ready``, and the header's data registers load whenever their slot is
+free.
 
 The SRAM read is the longest planned path. The read command register drives
 the bank addresses, the banks read on the next edge, and the select and
@@ -1172,7 +1184,7 @@ alignment are registered at the end of that read cycle beside the cluster.
      - 80
    * - setup of the alignment register
      - 25
-   * - total, of 820
+   * - total, of 734
      - 520
 
 The SRAM has a typical view only, so its clock to output and every total that
@@ -1452,7 +1464,9 @@ sign-off runs called for (the reset bypass multiplexer of run 005). Release
 applied in place, frozen at the commit that applied it (f8eae1d). Release
 3.0's RTL is release 2.0's with ECO 3's change (``SET_WRITE_CONFLICT``)
 applied in place, so rtl/ holds release 2.1's function, and the freeze moves
-to the commit that folds it in (33ef0fc). The RTL stays in rtl/ and is
+to the commit that folds it in (33ef0fc). Release 4.0's RTL is release 3.0's
+with the two port changes of the fast grade (section Timing budgets), and the
+freeze moves to the commit that makes them (5cde782). The RTL stays in rtl/ and is
 changed in place. After the freeze a change is made only for a cause that
 can be shown: a line of a report, a finding of the design review or a
 failing test. Its commit message cites that cause, the table below lists it,
@@ -1476,10 +1490,14 @@ utilization that the netlist gives on this outline against the planned 52%.
      - unit
      - cause
      - test that failed before
-   * - none yet
-     -
-     -
-     -
+   * - 5cde782
+     - fill unit, top (header port)
+     - design review H1: ``fetch_ready`` to ``fetch_serial`` was the worst
+       setup path at SS at 0.800 ns (+21.0 ps in sign-off, -36.9 ps before
+       the placement's repair), and ``hdr_valid`` reached the header's data
+       registers' enables (run 034)
+     - none: the function and the cycle figures stay, which the locked
+       bench, its mutants and coverage showed on the changed RTL (run 034)
 
 Verification
 ------------
@@ -1549,11 +1567,13 @@ Every run takes the PLL configuration of its core clock from
 ``+pll_config`` (hex, such as ``+pll_config=0032``), and the reset value
 0x002D without it. The bench writes the configuration while ``PLL_CONTROL``
 is 1 before each cold start, checks the measured core period against it,
-and times its waits, watchdog and searches in cycles of that period. The
-sign-off configuration lists the twelve runs without the plusarg, so they run
-at 1.125 GHz; ``make grade-runs`` runs all twelve at 0x002D and 0x0032 on
-the RTL and on the final netlist outside sign-off. The cycle figures do not
-depend on the configuration. The six faults of the sign-off configuration
+and times its waits, watchdog and searches in cycles of that period. Every
+run of the sign-off configuration carries ``+pll_config=0032``, so the bench
+figures, the gate-level runs and the workload's activity for power come from
+the fast grade, and the core period check holds the workload's measured
+period to 0.800 ns. ``make grade-runs`` runs all twelve at 0x002D and 0x0032
+on the RTL and on the final netlist outside sign-off. The cycle figures do
+not depend on the configuration. The six faults of the sign-off configuration
 (tests/faults/) are variants of the ``SET_WRITE_CONFLICT`` logic that the
 bench must fail.
 

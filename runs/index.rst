@@ -341,6 +341,27 @@ command's are marked (sign-off).
      - 3 gcell edges
      - 0 router markers, 0 DRC
      - 10,426 um2
+   * - 034 first layout at 0.800 ns
+     - 9fa6807
+     - routed and signed off: every goal met; ``rtl`` and ``exceptions``
+       failed on files changed during the run, ``record`` and ``rebuilt`` on
+       release 3.0's record and views; spare reach 28.78 um and the
+       reference clock over the PLL failed
+     - +21.0 ps (sign-off)
+     - 0
+     - +12.1 ps (FF, sign-off)
+     - 1 gcell edge
+     - 0 router markers, 0 DRC
+     - 10,538 um2
+   * - 034 port change at 0.800 ns
+     - 5cde782
+     - routed; bench, mutants and coverage pass on the RTL
+     - +24.7 ps (flow)
+     - 0
+     - +9.4 ps (FF, flow)
+     - 2 gcell edges
+     - 0 router markers
+     -
 
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
@@ -359,4 +380,4 @@ run 027 load-enable banks behind new gates (not taken), run 028 release
 3.0's clock structure trials, run 029 release 3.0's sign-off, run 030
 release 3.0, run 031 the testbench at both speed grades, run 032 the
 sign-off with it and the flag's faults, run 033 its rebuild on a new
-machine.
+machine, run 034 the layouts at 0.800 ns.

@@ -1405,8 +1405,8 @@ One reviewer, given the requirements and the plan with its section on
 release 4.0, read release 3.0 as it landed (interface specification, plan,
 the RTL of the fill unit, header and reconstruction, the constraints, the
 bench and its vectors) and its sign-off timing at SS in the func mode, with
-each slack taken 88.9 ps lower for the grade. Rows that rest on release 4.0's
-RTL or layout stay open until that release.
+each slack taken 88.9 ps lower for the grade. Each row's status is that of
+release 4.0's layout and sign-off (run 035).
 
 .. list-table::
    :header-rows: 1
@@ -1434,7 +1434,10 @@ RTL or layout stay open until that release.
        of their own.
      - the bench's ``backpressure`` and far-row runs, setup at SS on the
        south input group
-     - open: release 4.0's RTL and layout
+     - closed in release 4.0: the next serial is held a cycle ahead and
+       ``fetch_ready`` reaches only the 64 port registers' load enables and
+       valid flags, with no register on it (commit 5cde782, run 034); the
+       bench passes, and its worst path at SS has +36.1 ps (run 035)
    * - H2
      - The latency room was charged to the wrong path. The latency run's 22
        cycles single-reference come from the residual path (macroblocks of
@@ -1455,7 +1458,11 @@ RTL or layout stay open until that release.
        there, and every added stage enters the latency tables of both paths.
      - the bench's ``latency`` run and its limit of 24 cycles on every
        single-reference macroblock
-     - open: release 4.0's RTL
+     - closed in release 4.0: ``hdr_valid`` reaches 3 registers, and no
+       stage was added, since synthesis and the placement's repair at
+       0.800 ns left every stage of both paths within 734 ps (inverse DCT
+       +27.6 ps, intake +44.7 ps at SS); the latency run's figures are
+       release 3.0's (runs 034 and 035)
    * - H3
      - No sign-off figure gives the core period. Sign-off's ``period_ns`` is
        the first clock's, the 25 MHz reference, which the record holds as
@@ -1468,7 +1475,9 @@ RTL or layout stay open until that release.
        workload run measured, and fails unless both are 0.800 ns within 1%,
        with a must-fail case at 0.8889 ns.
      - that check in ``make signoff`` and its must-fail case
-     - open: release 4.0's constraints and check
+     - closed in release 4.0: the core period check passes with both
+       figures at 0.8000 ns and refuses its cases at 0.8889 ns and without
+       the period line (run 035)
    * - H4
      - The bench cannot take a run at each configuration, and its default
        power run would be the standard grade's. design.json lists twelve runs,
@@ -1486,8 +1495,9 @@ RTL or layout stay open until that release.
        the workload's clock.
      - run 031 (the twelve runs at both configurations, on the RTL and on
        release 3.0's final netlist); H3's check
-     - testbench closed in run 031; the entries at 0x0032 and the period
-       check open until release 4.0
+     - closed: the testbench in run 031; every entry at 0x0032, the
+       period check, and the twelve runs at both configurations on release
+       4.0's RTL and final netlist in run 035
    * - H5
      - The SRAMs' power at 1.25 GHz is understated. The specification's
        2.5 mW an SRAM at full access is a 1.125 GHz figure. With the same
@@ -1501,7 +1511,8 @@ RTL or layout stay open until that release.
        scaled, as estimates, beside sign-off's figures.
      - the integration notes' power table, and a drop run with the scaled
        macro power
-     - open: release 4.0's layout
+     - closed in release 4.0: ``make sram-scaled-power`` on its layout,
+       and the integration notes' section Power and drop (run 035)
 
 These cases were worked through and gave no finding:
 

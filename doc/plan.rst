@@ -1040,11 +1040,13 @@ A forwarded clock's lead is the mean arrival at its own port registers less
 the arrival at its pin, both taken at the middle of their early and late
 arrival. After the second padding round the tree stage estimates both leads at
 SS and FF and takes the worse of the two corners' differences. It tries each
-size of the south (turned) chain's first repeater, BUFx2 to BUFx10 or INVx2 to
-INVx8, and keeps the one that brings that difference nearest zero, and then
-does the same with the north chain's first repeater. Each size is tried,
-because the sizes' delays do not follow their drive. Where the difference
-stays above the aim of 6 ps, a BUFx2 goes ahead of the chain of the pin that
+pair of sizes of the two chains' first repeaters, BUFx2 to BUFx10 or INVx2 to
+INVx8, and keeps the first pair within the aim of 8 ps, or else the pair that
+brings that difference nearest zero. Each size is tried, because the sizes'
+delays do not follow their drive, and the two are sized together, because a
+size moves the leads at SS and FF by different amounts (at 0.800 ns no size
+of one chain alone came within 7 ps, run 034). Where the difference stays
+above the aim, a BUFx2 goes ahead of the chain of the pin that
 leads more and the sizes are chosen again. At most two such buffers are added,
 and the stage stops if the difference is still above the aim. The leads are
 logged at SS, TT and FF in ``build/vdec/cts/leads.txt``, one session a corner.

@@ -13,6 +13,9 @@ import subprocess
 import sys
 
 FIGURE = re.compile(r"^FIGURE (\S+) (\S+)$")
+# the PLL's reference period; the configuration holds the multiplier in bits 7:0 and the divider less one
+# in bits 11:8
+REFERENCE_NS = 40.0
 LATENCY = re.compile(r"^info  latency of macroblock ([0-9]+) .*: ([0-9]+) cycles$")
 PERIOD = re.compile(r"^info  cycle [0-9]+: core clock period ([0-9.]+) ns$")
 FAULT = re.compile(r"^(ERROR |BENCH FAIL)|%Error|%Fatal|Assertion failed")
@@ -82,7 +85,9 @@ def main():
 
     with open("design.json") as file:
         design = json.load(file)
-    runs = design["bench"]["plusargs"]
+    # a run's own configuration gives way to the grade's
+    runs = [" ".join(word for word in plusargs.split() if not word.startswith("+pll_config="))
+            for plusargs in design["bench"]["plusargs"]]
     period = design["clocks"][0]["period_ns"]
     if not runs:
         sys.exit("grade_runs: design.json lists no bench run")
@@ -109,6 +114,10 @@ def main():
     for job, (passed, result, figures, latencies, periods) in zip(jobs, outcomes):
         label, _, _, config, plusargs, _, _ = job
         name = run_name(plusargs)
+        configured = REFERENCE_NS * (((int(config, 16) >> 8) & 0xF) + 1) / (int(config, 16) & 0xFF)
+        if passed and (not periods or abs(float(periods[0]) - configured) > 0.001 * configured):
+            passed = False
+            result = f"first core period {periods[0] if periods else 'missing'} ns, not the configured {configured:.4f} ns"
         failed += not passed
         text = f"{label} {name} {config}: {result}; period {' '.join(periods) or '-'} ns"
         if figures:

@@ -9,19 +9,23 @@ straps over the whole area, so chip signals must not cross it. The port
 functions, formats and register map are in the interface specification, and
 the outline and clock tree in the plan.
 
-These notes describe release 3.0, a new base layout of the block from RTL
-with the same pins, outline, power grid, macro places and spare groups as
-releases 2.0 and 2.1. Its function is release 2.1's, the flag
-``SET_WRITE_CONFLICT`` included, which the RTL now holds in place of ECO 3's
-spare cells. Its core clock tree is built for power. Each clock gate is copied
-once for every group of at most 24 registers within 20 um and sized for its
-load, which gives 846 gates of ICGx1 to ICGx4 in place of release 2.1's 1,474
-gates on DC masters. No net of the core clock spans the PLL, the clock trunk
-is routed on M6 and M7 at default width with double spacing, and the
-forwarded clocks' leads are trimmed when the tree is built. The figures are
-those of release 3.0's layout, its sign-off run and the project's checks on it
-(run 029), and its hand-off views are in ``handoff/``. The section Changes
-from release 2.1 lists what an integrator of release 2.1 must take up.
+These notes describe release 4.0, the block of the fast speed grade. It is
+release 3.0 laid out again from RTL so that it signs off with the core clock
+at 0.800 ns (1.25 GHz, ``PLL_CONFIG`` 0x0032) at SS, 0.63 V and 100 C with
+5% on-chip variation, and hold at FF. The function, outline, pins, macro
+places, power grid, spare groups and clock structure are release 3.0's, and
+the abstract is release 3.0's byte for byte. The RTL differs from release
+3.0's only in two port groups, which were changed to meet the shorter period
+without an added cycle. As in release 3.0, each clock gate is copied once for
+every group of at most 24 registers within 20 um and sized for its load, no
+net of the core clock spans the PLL, the clock trunk is routed on M6 and M7
+at default width with double spacing, and the forwarded clocks' leads are
+trimmed when the tree is built. A part of either grade is the same silicon
+and starts at the reset configuration 0x002D (1.125 GHz). The figures are
+those of release 4.0's layout, its sign-off run and the project's checks on
+it (run 035), and its hand-off views are in ``handoff/``. The trial layouts
+at 0.800 ns that led to it are in run 034. The section Changes from release
+3.0 lists what an integrator of release 3.0 must take up.
 
 Pins
 ----
@@ -107,16 +111,17 @@ Clocks
      - scan shift, held low in functional operation
    * - ``clk_out_north``
      - out
-     - 1.125 GHz
+     - 1.25 GHz (1.125 GHz at the reset configuration)
      - core clock for the parser cluster's side of the north interfaces
    * - ``clk_out_south``
      - out
-     - 1.125 GHz
+     - 1.25 GHz (1.125 GHz at the reset configuration)
      - core clock for the memory fabric's side of the south interfaces
 
 The three input clocks and the core clock are asynchronous to each other.
-The PLL's output has 20 ps of period jitter, and the block's uncertainty of
-27 ps for setup includes it. In scan shift both clock outputs carry ``scan_clk``.
+The PLL's output is taken to have 20 ps of period jitter at either
+configuration, and the block's uncertainty of 27 ps for setup includes it.
+In scan shift both clock outputs carry ``scan_clk``.
 
 The parser cluster and the memory fabric must clock their side of the north
 and south interfaces from ``clk_out_north`` and ``clk_out_south``. Port timing
@@ -179,6 +184,14 @@ output carries 5 fF in the budgets.
      - 1 ns of wire to the synchronizer
      - 
 
+The budgets are absolute, so they stay the same at both configurations. At
+0x0032 the block's side of each port has the 0.800 ns period less the budget,
+88.9 ps less than at 0x002D, and the parser cluster and the memory fabric must
+meet their side, 355 ps north and 445 ps south, with the forwarded clocks at
+1.25 GHz. Sign-off meets the block's side at 0.800 ns with +27.6 ps of
+setup slack at SS over every path of the ``func`` mode, port paths included,
+and +95.2 ps on the outputs alone (run 035).
+
 The hold budgets are 0 ps: an input may change at the reference edge and an
 output holds until it. The minimum delay of every path from a port to its
 register, and from a register to its port, is met by the block at FF with 8 ps
@@ -191,11 +204,12 @@ gives, at each corner, the latency from the PLL output to each pin (early to
 late, with the 5% derates), its spread, the mean clock arrival at the
 registers behind that edge's ports, and the lead of the pin's middle latency
 over that mean. The mean over every register of the core clock, which is the
-budgets' reference point, is 265.1, 197.7 and 160.2 ps at SS, TT and FF. The
-south port registers therefore sit within 2.5 ps of it (2.1 ps after it at SS,
-2.5 ps before it at FF) and the north ones 4.2 to 5.8 ps after it. Figures are
-from the views of release 3.0 (``handoff/``) and the project's lead check on
-its layout, both run 029, and are in ps.
+budgets' reference point, is 257.1, 192.0 and 156.0 ps at SS, TT and FF
+(13,002 registers). The port registers of both edges sit up to 5.4 ps before
+it: the south ones 0.5, 3.6 and 5.4 ps before it at SS, TT and FF, and the
+north ones 4.7, 1.8 and 0.5 ps. Figures are from the views of release 4.0
+(``handoff/``) and the project's lead check on its layout, both run 035, and
+are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -208,46 +222,46 @@ its layout, both run 029, and are in ps.
      - lead of the pin
    * - SS
      - ``clk_out_north``
-     - 116.4 to 133.2
-     - 16.8
-     - 269.3 (229 registers)
-     - 144.6
+     - 114.7 to 131.3
+     - 16.6
+     - 252.4 (229 registers)
+     - 129.4
    * - SS
      - ``clk_out_south``
-     - 118.8 to 136.1
-     - 17.3
-     - 267.2 (380 registers)
-     - 139.8
+     - 116.5 to 133.6
+     - 17.0
+     - 256.6 (391 registers)
+     - 131.5
    * - TT
      - ``clk_out_north``
-     - 89.5 to 101.9
-     - 12.4
-     - 203.2
-     - 107.5
+     - 88.1 to 100.4
+     - 12.3
+     - 190.2
+     - 95.9
    * - TT
      - ``clk_out_south``
-     - 83.7 to 95.7
-     - 11.9
-     - 196.8
-     - 107.1
+     - 82.1 to 93.9
+     - 11.8
+     - 188.4
+     - 100.4
    * - FF
      - ``clk_out_north``
-     - 74.5 to 84.4
-     - 9.8
-     - 166.0
-     - 86.5
+     - 73.3 to 83.0
+     - 9.7
+     - 155.5
+     - 77.3
    * - FF
      - ``clk_out_south``
-     - 64.6 to 73.5
-     - 8.8
-     - 157.7
-     - 88.6
+     - 63.3 to 72.0
+     - 8.7
+     - 150.6
+     - 83.0
 
 Each neighbour should give the registers of its own side of the interface
 an insertion delay from its pin, wire included, equal to that pin's lead, so
-that they see the edge with the block's port registers: 144.6, 107.5 and
-86.5 ps at SS, TT and FF for the parser cluster from ``clk_out_north``, and
-139.8, 107.1 and 88.6 ps for the memory fabric from ``clk_out_south``.
+that they see the edge with the block's port registers: 129.4, 95.9 and
+77.3 ps at SS, TT and FF for the parser cluster from ``clk_out_north``, and
+131.5, 100.4 and 83.0 ps for the memory fabric from ``clk_out_south``.
 Whatever the chip's insertion differs from the lead comes out of the port
 budgets, and must stay within a range that the arcs below set at each
 corner. Its least value is the worst hold arc of the block's inputs less the
@@ -267,51 +281,53 @@ time, because that is when the block's outputs first change.
      - hold left at the inputs with the lead as insertion
    * - SS
      - ``clk_out_north``
-     - 43.2
-     - 260.9
-     - 116.3
-     - 101.3
+     - 57.5
+     - 270.5
+     - 141.1
+     - 71.9
    * - SS
      - ``clk_out_south``
-     - 78.0
-     - 259.5
-     - 119.7
-     - 61.8
+     - 83.2
+     - 231.7
+     - 100.2
+     - 48.4
    * - TT
      - ``clk_out_north``
-     - 41.0
-     - 180.6
-     - 73.1
-     - 66.5
+     - 52.6
+     - 188.6
+     - 92.7
+     - 43.3
    * - TT
      - ``clk_out_south``
-     - 65.0
-     - 187.9
-     - 80.8
-     - 42.1
+     - 67.9
+     - 169.9
+     - 69.5
+     - 32.5
    * - FF
      - ``clk_out_north``
-     - 37.4
-     - 134.7
-     - 48.2
-     - 49.2
+     - 50.8
+     - 142.7
+     - 65.4
+     - 26.6
    * - FF
      - ``clk_out_south``
-     - 56.7
-     - 144.8
-     - 56.2
-     - 31.9
+     - 57.2
+     - 132.9
+     - 49.9
+     - 25.8
 
-With the lead as insertion, the hold budgets of 0 ps keep at least 48.2 ps at
-the block's north outputs and 56.2 ps at its south outputs at FF, for the
+With the lead as insertion, the hold budgets of 0 ps keep at least 65.4 ps at
+the block's north outputs and 49.9 ps at its south outputs at FF, for the
 neighbour's own hold time and the spread of its tree. At its inputs the
-block's registers keep the lead less the input hold, 31.9 ps on the south
-side at FF, to which the neighbour's clock-to-output adds. The worst south
-input is ``fill_valid``, whose hold arc (56.7 ps at FF, 78.0 ps at SS) is that
-of the enable of the fill path's clock gates. Every other south input needs
-at most 48.2 ps at FF (``fill_data[244]``). The south inputs therefore need a
-neighbour insertion of at least about 57 ps at FF less the memory fabric's
-clock-to-output.
+block's registers keep the lead less the input hold, 26.6 ps on the north
+side and 25.8 ps on the south side at FF, to which the neighbour's
+clock-to-output adds. The worst south inputs are now bits of ``fill_data``,
+``fill_data[176]`` at 57.2 ps at FF (83.2 ps at SS), with ``fill_data[99]``
+and ``fill_data[133]`` within 0.5 ps of it. ``fill_valid``, the worst in
+release 3.0, needs 34.6 ps at FF. The worst north input is ``hdr_data[10]``
+at 50.8 ps at FF. The south inputs therefore need a neighbour insertion of at
+least about 58 ps at FF less the memory fabric's clock-to-output, and the
+north inputs about 51 ps less the parser cluster's.
 
 The timing models give the same relation per port, as setup and hold arcs of
 each input and clock-to-output arcs of each output against the rising edge at
@@ -328,34 +344,39 @@ interface, in ps against the pin's edge:
      - clock to output, max and min
    * - SS
      - north
-     - 313.0
-     - 43.2
-     - 398.3, 260.9
+     - 169.8
+     - 57.5
+     - 382.0, 270.5
    * - SS
      - south
-     - 224.1
-     - 78.0
-     - 460.0, 259.5
+     - 138.8
+     - 83.2
+     - 399.6, 231.7
    * - TT
      - north
-     - 203.8
-     - 41.0
-     - 276.3, 180.6
+     - 100.8
+     - 52.6
+     - 259.9, 188.6
    * - TT
      - south
-     - 141.6
-     - 65.0
-     - 328.2, 187.9
+     - 90.9
+     - 67.9
+     - 281.2, 169.9
    * - FF
      - north
-     - 148.2
-     - 37.4
-     - 208.0, 134.7
+     - 68.1
+     - 50.8
+     - 191.7, 142.7
    * - FF
      - south
-     - 97.4
-     - 56.7
-     - 259.5, 144.8
+     - 64.6
+     - 57.2
+     - 215.1, 132.9
+
+The worst setup arcs at SS are those of ``coef_data[3]`` on the north side and
+``fetch_ready`` on the south side. ``hdr_valid``, release 3.0's worst north
+input at 313.0 ps, now reaches only the header port's valid flags and
+``hdr_ready``.
 
 Resets
 ------
@@ -406,11 +427,15 @@ while the PLL runs.
 Fast grade
 ~~~~~~~~~~
 
-The interface specification, section Speed grades, defines a fast grade at
-1.25 GHz (``PLL_CONFIG`` 0x0032). Release 3.0 is signed off at the standard
-grade alone (0.8889 ns at SS), so a release 3.0 part must be run at 0x002D.
-The fast grade needs a layout signed off at 0.800 ns. The testbench already
-runs every one of its runs at either configuration (run 031).
+The interface specification, section Speed grades, defines the standard
+grade at 1.125 GHz (``PLL_CONFIG`` 0x002D) and the fast grade at 1.25 GHz
+(0x0032). Release 4.0 is signed off at 0.800 ns at SS, so a release 4.0 part
+can be run at 0x0032 or at 0x002D. Every path that meets 0.800 ns also meets
+0.8889 ns, and hold does not depend on the period. Release 3.0 is signed off
+at 0.8889 ns alone, so a release 3.0 part must still be run at 0x002D. In
+sign-off every testbench run is made at 0x0032 (run 035), and the testbench
+runs each of its runs at either configuration with the same cycle figures
+(run 031).
 
 On a part of the fast grade the start-up of Power-up changes in step 3 only:
 
@@ -424,15 +449,16 @@ On a part of the fast grade the start-up of Power-up changes in step 3 only:
    clock outputs carry it.
 #. Write the configuration sets.
 
-A warm reset, a loss of lock and a ``PLL_CONTROL`` restart keep 0x0032. A
-cold reset and every scan session return ``PLL_CONFIG`` to 0x002D, so the
-chip starts again from step 2. Both neighbours then see the forwarded clocks
-at 1.25 GHz and must meet their side of the port budgets at 0.800 ns.
+From step 5 on, both neighbours see the forwarded clocks at 1.25 GHz and must
+meet their side of the port budgets at 0.800 ns (Port timing). A warm reset,
+a loss of lock and a ``PLL_CONTROL`` restart keep 0x0032. A cold reset and
+every scan session return ``PLL_CONFIG`` to 0x002D, so the chip starts again
+from step 2.
 
-The fast grade rests on one open dependency. The plan takes the PLL's period
-jitter as 20 ps at 1.25 GHz, as at 1.125 GHz, so the setup uncertainty stays
-27 ps and the hold uncertainty 8 ps. That the PLL locks at a multiplier of 50
-with that jitter has to be confirmed by the PLL's owner. The block's PLL model
+The fast grade rests on one open dependency, which the PLL's owner has to
+confirm: that the PLL locks at a multiplier of 50 and keeps its period jitter
+within 20 ps at 1.25 GHz, as at 1.125 GHz. Sign-off's setup uncertainty of
+27 ps and hold uncertainty of 8 ps rest on that figure. The block's PLL model
 only divides the reference period by the configuration and says nothing about
 lock range or jitter.
 
@@ -493,16 +519,17 @@ Scan
 ----
 
 The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
-13,155 scan flops, the 40 spare flops among them, and 4 lockup latches. The
+13,166 scan flops, the 40 spare flops among them, and 4 lockup latches. The
 chains are stitched by placement, and a lockup latch is placed where a chain
-passes between the core and ring clock trees. In ``scan_mode`` both trees
-carry ``scan_clk``. ASAP7's scan flop has only an inverting output, and repair
-put inverters on some scan paths, so whether a chain shows the complement of
-what was shifted in is given for each chain. The 846 clock gates are on no
-chain, and ``scan_en`` opens every one of them.
+passes between the core and ring clock trees, clocked by the tree of the flop
+before it. In ``scan_mode`` both trees carry ``scan_clk``. ASAP7's scan flop
+has only an inverting output, and repair put inverters on some scan paths, so
+whether a chain shows the complement of what was shifted in is given for each
+chain. The 792 clock gates are on no chain, and ``scan_en`` opens every one of
+them.
 
 The table comes from the scan hand-off file (Scan chains of vdec, section
-Chains) of release 3.0 (run 029), committed as ``handoff/scan_chains.rst``
+Chains) of release 4.0 (run 035), committed as ``handoff/scan_chains.rst``
 with its JSON twin. ``make views`` writes that file with the other views,
 together with each chain's first and last flop, the full flop order and the
 flops that no chain reaches.
@@ -517,57 +544,57 @@ flops that no chain reaches.
      - spare flops
      - ``scan_out``
    * - 0
-     - 1,644
-     - core 1 to 1644
+     - 1,645
+     - core 1 to 1645
      - none
      - 6
-     - true
+     - complement
    * - 1
-     - 1,644
-     - core 1 to 1617, ring 1618 to 1644
+     - 1,646
+     - ring 1 to 59, core 60 to 1646
      - ``scan_lockup_1_0``
      - 0
      - true
    * - 2
-     - 1,645
-     - core 1 to 1590, ring 1591 to 1645
+     - 1,646
+     - ring 1 to 69, core 70 to 1646
      - ``scan_lockup_2_1``
      - 17
-     - complement
+     - true
    * - 3
-     - 1,644
-     - core 1 to 1577, ring 1578 to 1644
+     - 1,646
+     - core 1 to 1598, ring 1599 to 1646
      - ``scan_lockup_3_2``
      - 0
      - true
    * - 4
-     - 1,644
-     - core 1 to 1597, ring 1598 to 1644
+     - 1,645
+     - core 1 to 1625, ring 1626 to 1645
      - ``scan_lockup_4_3``
      - 0
-     - true
+     - complement
    * - 5
-     - 1,645
-     - core 1 to 1645
+     - 1,646
+     - core 1 to 1646
      - none
      - 0
-     - complement
+     - true
    * - 6
-     - 1,644
-     - core 1 to 1644
+     - 1,646
+     - core 1 to 1646
      - none
      - 17
      - true
    * - 7
-     - 1,645
-     - core 1 to 1645
+     - 1,646
+     - core 1 to 1646
      - none
      - 0
-     - complement
+     - true
 
 Flop 1 takes ``scan_in``. The lockup latches take no flop position and add no
-shift cycle. A full load or unload takes 1,645 shift cycles, and the chains of
-1,644 flops take one padding bit first. A spare flop shifts like any other and
+shift cycle. A full load or unload takes 1,646 shift cycles, and the chains of
+1,645 flops take one padding bit first. A spare flop shifts like any other and
 captures 0 until an ECO gives it a function.
 
 Shift protocol
@@ -669,39 +696,50 @@ own that reach the south edge beside VDDPLL, for the PLL's return.
      - load
      - limit
      - static drop
+     - static drop, SRAMs at 2.78 mW
    * - VDD
      - 19 M9 straps
      - over the whole block
      - standard cells and 24 SRAMs
      - 2.5%
-     - 2.04%
+     - 2.19%
+     - 2.27%
    * - VSS
      - 19 M9 straps, and 3 over the PLL that reach the south edge
      - over the whole block, and at the center of the south edge beside
        VDDPLL
      - shared by the core and the PLL
      - 2.5%
-     - 2.11%
+     - 2.25%
+     - 2.34%
    * - VDDPLL
      - 3 M9 straps over the PLL, reaching the south edge
      - at the center of the south edge, from its own quiet feed
      - the PLL, 4 mA (2.8 mW at 0.7 V)
      - 2%
      - 0.03%
+     - 0.03%
 
-The drops are those of release 3.0 (run 029). They are static, at the nominal
-0.7 V, with the activity of the bench's workload and every M9 pin held at its
-supply, so they are the block's own share. The worst VDD and VSS drops lie at
-(343.5, 33.8) um, at the cell ``clock_sram_24``. The chip's drop to those pins
-adds to them, and the chip must keep its own share of each rail's budget to
-what is left. VDDPLL must stay apart from VDD in the chip's grid and be fed
-from its own quiet points. The SRAMs' power is taken as 2.5 mW each at full
-access, applied in place of the power data of the kit's SRAM view, and the
-PLL's as 2.8 mW. The kit gives the SRAM a typical timing view only, which the
+The drops are those of release 4.0's sign-off (run 035). They are static, at
+the nominal 0.7 V, with the activity of the bench's workload at 0x0032 and
+every M9 pin held at its supply, so they are the block's own share. The worst
+VDD and VSS drops lie at (343.7, 33.8) and (343.7, 34.0) um, at the cell
+``clock_sram_24``. The chip's drop to those pins adds to them, and the chip
+must keep its own share of each rail's budget to what is left. VDDPLL must
+stay apart from VDD in the chip's grid and be fed from its own quiet points.
+
+Sign-off takes the SRAMs' power as 2.5 mW each at full access, applied in
+place of the power data of the kit's SRAM view, and the PLL's as 2.8 mW. The
+2.5 mW of the interface specification is a figure at 1.125 GHz. With the same
+energy an access, an SRAM draws 2.78 mW at 1.25 GHz, and the last column gives
+the drops with that figure, from ``make sram-scaled-power`` on release 4.0's
+layout (run 035). The kit gives the SRAM a typical timing view only, which the
 sign-off derates by 10% at every corner, so every figure that rests on an
-SRAM's timing or power, the drops included, is an estimate. The total power of
-the workload was 83.1 mW, 62.9 mW of it in the macros and 7.0 mW in the clock
-network.
+SRAM's timing or power, both columns of drops included, is an estimate. The
+total power of the workload at 0x0032 was 84.1 mW in sign-off, 62.9 mW of it
+in the macros and 7.2 mW in the clock network, and 90.8 mW with the SRAMs at
+2.78 mW (estimate). The chip should budget the block's power from the second
+figure (Power and drop below).
 
 Keep-outs
 ---------
@@ -720,7 +758,7 @@ Keep-outs
      - cells, signal wires on M1 to M5, and clock wires on every layer but
        those of the PLL's own clock pins
      - the PLL's own keep-out; the block's signal wires cross it on M6 and M7
-       only (291 nets on M6 and 231 on M7 in release 3.0), and its clock
+       only (256 nets on M6 and 212 on M7 in release 4.0), and its clock
        wires go round it
    * - the south edge beside the PLL
      - anything that loads VDDPLL or the PLL's VSS straps
@@ -733,9 +771,9 @@ Hand-off views
 ``views/``, and ``make handoff`` copies the abstract, the timing models and
 the scan file into ``handoff/``. The sign-off run compares each committed copy
 with the one just built, and passes only if they agree (the timing models
-within 1% or 0.5 ps). The copies in ``handoff/`` are those of release 3.0
-(run 029). The views of releases 1.0 to 2.1 are rebuilt from their own
-commits (see the README).
+within 1% or 0.5 ps). The copies in ``handoff/`` are those of release 4.0
+(run 035). Release 3.0's are in ``handoff/`` of commit 8c63a0f, and the views
+of releases 1.0 to 2.1 are rebuilt from their own commits (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -783,7 +821,7 @@ commits (see the README).
      - ``rtl/``, ``macros/``
      - the RTL, the PLL's model and the project's model of the SRAM macro
 
-Only the abstract, the timing models and the scan file of release 3.0 are
+Only the abstract, the timing models and the scan file of release 4.0 are
 committed. The netlist, SPEF, DEF and GDS are not, as the project commits no
 netlist or layout data, and ``make views`` rebuilds them from committed files.
 Release 2.1's commit (6675749) differs here, since it keeps compressed copies
@@ -858,8 +896,10 @@ constraints/func.sdc and constraints/common.sdc. In scan shift
      - the core clock multiplexer ``u_core_clock_mux`` of ``u_clkrst``
        alone. Its output clocks the core and leaves as ``clk_out_north`` and
        ``clk_out_south``.
-     - ``create_clock -name core_clk -period 888.9`` on the pin, with
-       ``clk_out_north`` and ``clk_out_south`` generated from it.
+     - ``create_clock -name core_clk -period 800.0`` on the pin, with
+       ``clk_out_north`` and ``clk_out_south`` generated from it. A part at
+       the reset configuration runs at 888.9 ps, which every path that meets
+       800 ps also meets.
        ``set_clock_uncertainty -setup 27 [all_clocks]`` includes the PLL's
        20 ps of period jitter, and the hold uncertainty is 8 ps.
      - ``set_clock_groups`` as for ``ref_clk``
@@ -887,7 +927,7 @@ Spare cells
 The block holds 40 spare groups for ECOs in metal alone: 34 on a grid of 2
 rows and 17 columns over the logic band, and 3 in each gap between an SRAM
 cluster and the PLL keep-out. Every register of the block lies within 25 um of
-a group (23.71 um at most over 13,129 registers, run 029). A group stands on
+a group (23.71 um at most over 13,140 registers, run 035). A group stands on
 one row, named ``spare_<g>_<kind>`` with g from 0 to 39:
 
 .. list-table::
@@ -918,8 +958,8 @@ one row, named ``spare_<g>_<kind>`` with g from 0 to 39:
      - SDFHx1_ASAP7_75t_L
      - D on ``spare_<g>_low``, clock on the core clock tree, on a scan chain
 
-The 400 spare cells take 44.9 um2, apart from the design's 66,761 other
-standard cells (run 029). The gates, the tie cell and its net are dont_touch,
+The 400 spare cells take 44.9 um2, apart from the design's 68,402 other
+standard cells (run 035). The gates, the tie cell and its net are dont_touch,
 and the groups are fixed in place. An ECO takes a gate by moving its inputs
 from ``spare_<g>_low`` to the nets it needs and its output to its loads, and
 routes only those nets again. A spare flop is already clocked and on its
@@ -928,76 +968,95 @@ logic and its QN may drive functional loads besides the next scan input. The
 scan file names each spare flop's chain and position. The metal-only stage in
 ``eco/`` takes a connection list, rewires the listed spares and pins, and
 routes only the nets that the list touches while every other wire stays as it
-was. Run with an empty list on release 3.0's layout, it gives back the
-release's DEF unchanged (run 029).
+was. Run with an empty list on release 4.0's layout, it gives back that
+release's DEF unchanged (run 036), as it did on release 3.0's (run 029).
 
 Release 2.1 took 14 spare cells of groups 3 and 20 for ECO 3. ECO 3 is part of
-the RTL of release 3.0, so every spare is free: all 40 groups, and all 360
-cells besides the tie cells, among them 40 spare flops.
+the RTL since release 3.0, so every spare of release 4.0 is free: all 40
+groups, and all 360 cells besides the tie cells, among them 40 spare flops.
 
-Changes from release 2.1
+Changes from release 3.0
 ------------------------
 
-Release 3.0 is laid out anew from the RTL frozen at commit 33ef0fc, which
-holds release 2.1's function, ``SET_WRITE_CONFLICT`` in ``CORE_STATUS`` bit 1
-included (interface specification, section Core-domain registers). The pins,
-the outline, the macro places, the power grid, the spare groups and the
-constraints are release 2.1's. Every standard cell has a new place, and the
-core clock tree has the structure of the plan (sections Clocks and Clock
-power). The clock check on the routed layout gives an insertion of 309.1 ps
-and a skew of 56.0 ps at SS (192.5 and 38.2 ps at FF) against 350 and 80 ps
-(run 029), where release 2.1 had 313 and 53 ps at SS (run 028).
+Release 4.0 is laid out anew from the RTL frozen at commit 5cde782. It is
+release 3.0's RTL with two changes at the ports, which the design review
+(findings H1 and H2) asked for. The next fetch serial number is held a cycle
+ahead, so ``fetch_ready`` only selects between registers, and the header's
+data registers load whenever their slot is free, so ``hdr_valid`` reaches
+only the header port's valid flags and ``hdr_ready``. No cycle is added, and
+the bench's cycle figures are release 3.0's (``bench_vector_latency`` 19,
+``bench_bidir_vector_latency`` 22, ``bench_mb_cycles`` 29.66 and
+``bench_bidir_mb_cycles`` 58.05, run 035). The pins, the outline, the macro
+places, the power grid, the spare groups and the clock structure are release
+3.0's. The constraints time ``core_clk`` and the bounds of the ring crossings
+at 800 ps, and the tree stage sizes the first repeaters of the two forwarded
+clocks together. Every standard cell has a new place.
 
 .. list-table:: What changes for the chip
    :header-rows: 1
 
    * - view
-     - release 3.0 against release 2.1
+     - release 4.0 against release 3.0
+   * - speed grade
+     - signed off at 0.800 ns at SS, so a part runs at ``PLL_CONFIG`` 0x0032
+       or 0x002D, where a release 3.0 part runs at 0x002D alone (Fast grade).
+       The neighbours see the forwarded clocks at 1.25 GHz and must meet
+       their side of the port budgets at 0.800 ns
    * - pins, outline and abstract
-     - unchanged. ``handoff/vdec.lef`` equals release 2.1's
-       ``handoff/vdec_eco3/vdec.lef`` of commit 6675749 byte for byte, and
-       sign-off holds it equal to the abstract cut from release 3.0's layout
+     - unchanged. ``handoff/vdec.lef`` equals release 3.0's (commit 8c63a0f)
+       byte for byte, and sign-off holds it equal to the abstract cut from
+       release 4.0's layout (run 035)
    * - timing models
      - every arc is new, and most move by tens of ps (Timing models below).
        The worst arc of each interface is in Port timing
    * - forwarded clocks
-     - the leads move by at most 2.7 ps and the spreads by about 0.1 ps
+     - the leads fall by 5.6 to 15.2 ps and the spreads by at most 0.3 ps
        (Forwarded clocks below)
    * - scan chains
-     - new order and lengths, 13,155 flops against 13,154 and 4 lockup
-       latches against 5. Chains 2, 5 and 7 now show the complement at
-       ``scan_out``, where chains 3 and 7 did. Chip scan patterns must take
-       release 3.0's scan file
+     - new order and lengths, 13,166 flops against 13,155, and again 4
+       lockup latches. Chains 0 and 4 now show the complement at
+       ``scan_out``, where chains 2, 5 and 7 did. Chip scan patterns must take
+       release 4.0's scan file
    * - netlist, SPEF, GDS
      - new, and built by ``make views`` alone (Hand-off views)
    * - clock gates
-     - 846 gates, ICGx1 74, ICGx2 97, ICGx3 308 and ICGx4 367 (none needed
-       ICGx5), against 1,474 on DC masters. Each drives at most 24 registers
+     - 792 gates, ICGx1 60, ICGx2 61, ICGx3 254, ICGx4 414 and ICGx5 3,
+       against 846. Each drives at most 24 registers
    * - power and drop
-     - 7.31 mW less power in the workload, with 7.32 mW less clock power
-       (Power and drop below)
+     - 0.98 mW more power in the workload at 0x0032 than release 3.0's at
+       0x002D, with the SRAMs at 2.5 mW, and 90.80 mW with the SRAMs at
+       2.78 mW (estimate). The drops on VDD and VSS rise by about 0.14
+       points (Power and drop below)
    * - sign-off timing
-     - setup at SS +34.4 ps against +36.1 ps, and hold at FF, the worst of
-       both modes, +9.3 ps against +13.3 ps, above the 6 ps that the project
-       keeps for flat chip timing (run 029 and run 024)
+     - setup at SS +27.6 ps at 0.800 ns against +34.4 ps at 0.8889 ns, and
+       hold at FF, the worst of both modes, +7.2 ps against +9.3 ps, above
+       the 6 ps that the project keeps for flat chip timing (run 035 and
+       run 029)
    * - spare cells
-     - all 360 free, where release 2.1 used 14 for ECO 3 (Spare cells)
+     - unchanged, all 360 free (Spare cells)
+
+An integrator of release 2.1 takes up release 3.0's changes as well: the
+clock gates on ICG masters in place of DC masters, ECO 3's function
+(``SET_WRITE_CONFLICT``) in the RTL, so that every spare cell is free, and new
+timing models and scan chains. The abstract has not changed since release 2.1
+(``handoff/vdec_eco3/vdec.lef`` of commit 6675749). Release 3.0's own
+integration notes (commit 8c63a0f, section Changes from release 2.1) give
+those changes in full.
 
 Timing models
 ~~~~~~~~~~~~~
 
-Each arc of release 3.0's timing models was compared with the same arc of
-release 2.1's (``handoff/vdec_eco3/vdec_ss.lib`` and its TT and FF twins of
-commit 6675749) by ``scripts/liberty_compare.py OLD NEW``. The script takes
-each pair of tables over the index range that both cover, interpolating
-where their indices differ, and reports the least and greatest change of
-every kind of arc in each port group. The north and south arcs are single
-values at zero input transition and the constraints' 5 fF load, and the
-ring's are tables. The table gives the changes in ps, release 3.0 less
-release 2.1. The early clock-to-output arcs are those that the models give
-with an ``sdf_cond``.
+Each arc of release 4.0's timing models was compared with the same arc of
+release 3.0's (``handoff/vdec_ss.lib`` and its TT and FF twins of commit
+8c63a0f) by ``scripts/liberty_compare.py OLD NEW``. The script takes each
+pair of tables over the index range that both cover, interpolating where
+their indices differ, and reports the least and greatest change of every kind
+of arc in each port group. The north and south arcs are single values at zero
+input transition and the constraints' 5 fF load, and the ring's are tables.
+The table gives the changes in ps, release 4.0 less release 3.0. The early
+clock-to-output arcs are those that the models give with an ``sdf_cond``.
 
-.. list-table:: Changes of the timing arcs, release 3.0 less release 2.1 (ps)
+.. list-table:: Changes of the timing arcs, release 4.0 less release 3.0 (ps)
    :header-rows: 1
 
    * - corner
@@ -1008,249 +1067,288 @@ with an ``sdf_cond``.
      - clock to output, early
    * - SS
      - north
-     - -45.7 to +87.6
-     - -68.9 to +42.5
-     - -34.1 to -2.5
-     - -26.0 to -3.4
+     - -165.2 to +46.4
+     - -52.7 to +81.9
+     - -31.5 to +22.2
+     - -23.3 to +18.6
    * - SS
      - south
-     - -79.3 to +51.8
-     - -88.2 to +66.0
-     - -67.5 to +86.1
-     - -59.3 to +82.8
+     - -98.6 to +27.0
+     - -30.4 to +91.9
+     - -110.8 to +32.5
+     - -99.3 to +29.8
    * - SS
      - ring
-     - -79.9 to +162.5
-     - -97.8 to +73.5
-     - -23.9 to +119.7
-     - -24.6 to +117.8
+     - -188.7 to +56.3
+     - -53.3 to +108.7
+     - -126.4 to +40.2
+     - -125.0 to +42.0
    * - TT
      - north
-     - -25.1 to +47.1
-     - -36.7 to +36.4
-     - -24.6 to -0.3
-     - -18.6 to -1.0
+     - -117.8 to +28.2
+     - -36.0 to +48.8
+     - -21.8 to +14.6
+     - -16.1 to +11.8
    * - TT
      - south
-     - -46.5 to +33.1
-     - -63.3 to +35.3
-     - -43.6 to +69.7
-     - -38.3 to +65.9
+     - -60.4 to +15.2
+     - -17.5 to +55.2
+     - -77.1 to +22.3
+     - -67.7 to +20.6
    * - TT
      - ring
-     - -48.3 to +111.6
-     - -62.0 to +43.3
-     - -9.3 to +86.6
-     - -10.1 to +84.4
+     - -125.3 to +36.6
+     - -33.8 to +70.2
+     - -91.7 to +16.4
+     - -90.2 to +18.1
    * - FF
      - north
-     - -14.3 to +31.6
-     - -25.2 to +10.6
-     - -19.8 to +1.2
-     - -15.0 to +0.6
+     - -90.6 to +21.1
+     - -26.1 to +33.8
+     - -16.2 to +10.7
+     - -12.3 to +8.5
    * - FF
      - south
-     - -25.6 to +23.5
-     - -48.9 to +17.9
-     - -29.4 to +62.9
-     - -25.9 to +57.2
+     - -37.1 to +8.9
+     - -22.1 to +33.0
+     - -68.4 to +18.0
+     - -59.7 to +16.7
    * - FF
      - ring
-     - -32.5 to +83.3
-     - -40.8 to +29.6
-     - -3.5 to +65.9
-     - -4.2 to +63.9
+     - -90.0 to +30.0
+     - -26.0 to +46.2
+     - -71.8 to +4.8
+     - -70.1 to +6.2
 
-The greatest moves at SS are the setup and hold arcs of ``hdr_data[5]``
-(+87.6 and -68.9 ps), the hold arc of ``fill_valid`` (-88.2 ps) and the
-clock-to-output arcs of ``recon_data[13]`` (+86.1 ps) and ``fetch_data[10]``
-(-67.5 ps). The ring ports move most, up to +162.5 ps for the setup arc of
-``ring_rst_n`` and +119.7 ps for the clock-to-output of ``ring_out_data[1]``,
-against the ring clock's 10 ns and its 4 ns budgets. The scan outputs that a
-ring register drives carry clock-to-output arcs against ``ring_clk`` that
-move by -54.5 to +103.1 ps at SS. Chain 0 now ends on a core flop, so
-``scan_out[0]`` has lost its arcs, and chain 2 ends on a ring register, so
-``scan_out[2]`` has gained them. ``scan_out[2]`` and ``scan_out[3]`` now carry
-``same_signal`` as the complement of ``ring_out_data[0]`` and
-``ring_out_data[7]``, which their last flops drive.
+The greatest moves at SS are the setup and hold arcs of ``hdr_valid``
+(-165.2 and -52.7 ps), which no longer reach the header's data registers, the
+hold arcs of ``coef_data[32]`` (+81.9 ps) and ``fill_data[109]`` (+91.9 ps),
+and the clock-to-output arcs of ``recon_data[30]`` (-110.8 ps). The ring ports
+move most, down to -188.7 ps for the setup arc of ``ring_rst_n`` and up to
++108.7 ps for the hold arc of ``ring_in_data[7]``, against the ring clock's
+10 ns and its 4 ns budgets. The scan outputs that a ring register drives carry
+clock-to-output arcs against ``ring_clk`` that move by -64.5 to -41.5 ps at
+SS. Chains 1 and 2 now end on core flops, so ``scan_out[1]`` and
+``scan_out[2]`` have lost their arcs, and only ``scan_out[3]`` and
+``scan_out[4]`` keep them. ``scan_out[3]`` now carries ``same_signal`` as the
+complement of ``ring_out_frame``, which its last flop drives, and
+``scan_out[2]`` carries none.
 
-The pin ``ring_clk`` keeps its own arcs. At SS its minimum period rises by
-210.5 ps to 1,110.1 ps, its clock tree path by 5.1 to 9.7 ps, and its pulse
-width moves by -1.5 to +4.6 ps. The output transitions change by -73.7 to
-+153.9 ps at SS. Every input's pin capacitance is within 0.8 fF of release
-2.1's, except ``pll_ref_clk`` (-1.4 fF) and ``scan_en`` (16.8 to 7.1 fF). On
-the outputs, 58 south outputs (51 bits of ``recon_data``, 6 of ``fetch_data``
-and ``recon_first``) now show a pin capacitance over 10 fF, up to 28.4 fF at
-``recon_data[56]``, where release 2.1 had 9.7 fF at most, and 79 outputs allow
-92.16 fF of load against 51. The cell's area attribute falls from 18,736.7 to
-17,894.8 um2. No arc of release 2.1 is missing from release 3.0 but those of
-``scan_out[0]``.
+The pin ``ring_clk`` keeps its own arcs. At SS its minimum period falls by
+259.6 ps to 850.5 ps, its clock tree path by 17.7 to 21.5 ps, and its pulse
+width by 1.6 to 4.8 ps. The output transitions change by -174.5 to +64.9 ps
+at SS. Every input's pin capacitance is within 0.7 fF of release 3.0's,
+except ``scan_en`` (7.1 to 1.9 fF) and ``scan_mode`` (1.3 to 7.1 fF). On the
+outputs, 27 south outputs show a pin capacitance over 10 fF, up to 22.8 fF at
+``fetch_data[6]``, against 58 outputs and 28.4 fF at most in release 3.0, and
+85 outputs allow 92.16 fF of load against 81. The cell's area attribute rises
+from 17,894.8 to 17,993.2 um2. No arc of release 3.0 is missing from release
+4.0 but those of ``scan_out[1]`` and ``scan_out[2]``, and none is new.
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
 The forwarded clocks' attributes are new figures of the same kind, on the
-same pins. Release 2.1's leads and spreads are those of its timing models
-(commit 6675749), and release 3.0's those of its timing models and the lead
-check (run 029). The pins' capacitance moves by less than 0.02 fF.
+same pins. Release 3.0's leads and spreads are those of its timing models and
+lead check (run 029), and release 4.0's those of its timing models and lead
+check (run 035). The pins' capacitance moves by at most 0.2 fF
+(``clk_out_south``, 0.46 to 0.26 fF).
 
 .. list-table:: Forwarded clocks (ps)
    :header-rows: 1
 
    * - corner
      - pin
-     - lead, release 2.1
      - lead, release 3.0
-     - spread, release 2.1
+     - lead, release 4.0
      - spread, release 3.0
+     - spread, release 4.0
    * - SS
      - ``clk_out_north``
-     - 147.3
      - 144.6
-     - 16.9
+     - 129.4
      - 16.8
+     - 16.6
    * - SS
      - ``clk_out_south``
-     - 139.0
      - 139.8
+     - 131.5
      - 17.3
-     - 17.3
+     - 17.0
    * - TT
      - ``clk_out_north``
-     - 109.1
      - 107.5
-     - 12.5
+     - 95.9
      - 12.4
+     - 12.3
    * - TT
      - ``clk_out_south``
-     - 107.5
      - 107.1
+     - 100.4
      - 11.9
-     - 11.9
+     - 11.8
    * - FF
      - ``clk_out_north``
-     - 87.5
      - 86.5
-     - 9.9
+     - 77.3
      - 9.8
+     - 9.7
    * - FF
      - ``clk_out_south``
-     - 89.2
      - 88.6
+     - 83.0
      - 8.8
-     - 8.8
+     - 8.7
 
-The two leads differ by 4.8 ps at SS, 0.3 ps at TT and 2.1 ps at FF. The
-range of insertion that each neighbour may use moves with the arcs. At FF the
-worst south input hold falls from 66.9 to 56.7 ps, so the memory fabric's
-least insertion falls by about 10 ps, and the north outputs first change
-134.7 ps after the pin's edge against 149.2 ps, so the parser cluster's
-greatest insertion falls by about 14.5 ps.
+The pins' latencies are 1.3 to 2.5 ps shorter than in release 3.0, and the
+mean arrival at the port registers falls by 10.6 to 16.9 ps at SS, so each
+lead falls by about as much as the arrival at its port registers. The
+south pin now leads more at every corner, by 2.1 ps at SS, 4.4 ps at TT and
+5.6 ps at FF, where the north pin led by 4.8 ps at SS in release 3.0. Each
+neighbour's insertion should follow its pin's new lead. The range of
+insertion that each neighbour may use moves with the arcs. At FF the worst
+north input hold rises from 37.4 to 50.8 ps, so the parser cluster's least
+insertion rises by about 13.4 ps, and the north outputs first change 142.7 ps
+after the pin's edge against 134.7 ps, so its greatest insertion rises by
+about 8 ps. On the south side the worst input hold rises from 56.7 to 57.2 ps
+and the first output change falls from 144.8 to 132.9 ps, so the memory
+fabric's greatest insertion falls by about 11.9 ps.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
-Release 2.1's figures are sign-off's power check of a clean rebuild of its
-commit (run 026), and release 3.0's are its sign-off run (run 029). Both take
-the workload ``test=workload`` at TT, in mode ``func``, on the parasitics that
-sign-off extracts from the final layout.
+Release 3.0's figures are its sign-off run (run 029), with the workload at
+0x002D, and release 4.0's are its sign-off run (run 035), with the workload
+at 0x0032. Both take the workload ``test=workload`` at TT, in mode ``func``,
+on the parasitics that sign-off extracts from the final layout, with each
+SRAM at the interface specification's 2.5 mW. The last column is an estimate
+with each SRAM at 2.78 mW, the same energy an access at 1.25 GHz, from ``make
+sram-scaled-power`` on release 4.0's layout (run 035). That run takes only
+sign-off's power and drop checks, with the macro power changed, so every
+figure but the macros' equals sign-off's. The SRAMs' power is a figure given
+to sign-off, not one of a characterized view, so the totals and drops of every
+column are estimates (section Power).
 
 .. list-table:: Sign-off's power (mW)
    :header-rows: 1
 
    * - figure
-     - release 2.1
      - release 3.0
+     - release 4.0
      - goal
+     - release 4.0, SRAMs at 2.78 mW (estimate)
    * - ``power_mw``
-     - 90.41
      - 83.10
+     - 84.08
      - at most 87.0
+     - 90.80
    * - ``clock_power_mw``
-     - 14.30
      - 6.98
-     - at most 11.4
+     - 7.17
+     - at most 8.2
+     - 7.17
    * - ``sequential_power_mw``
-     - 7.99
      - 7.95
+     - 8.43
      - 
+     - 8.43
    * - ``combinational_power_mw``
-     - 5.25
      - 5.30
+     - 5.60
      - 
-   * - ``macro_power_mw`` (24 SRAMs at 2.5, the PLL at 2.8)
+     - 5.60
+   * - ``macro_power_mw`` (24 SRAMs, the PLL at 2.8)
      - 62.87
-     - 62.87
+     - 62.88
      - 
+     - 69.60
 
-.. list-table:: Static drop, sign-off's ``ir`` check (run 024 for release 2.1, run 029 for release 3.0)
+The goals are those of release 4.0, at the workload at 0x0032. Release 3.0
+was held to at most 11.4 mW of clock power and 87.0 mW in all. Sign-off meets
+both goals with the SRAMs at 2.5 mW. With the SRAMs at 2.78 mW the block
+draws 90.80 mW, 3.8 mW over the power goal, which the goal does not judge
+because sign-off keeps the specification's figure.
+
+.. list-table:: Static drop, sign-off's ``ir`` check (run 029 for release 3.0, run 035 for release 4.0)
    :header-rows: 1
 
    * - net
-     - release 2.1
      - release 3.0
+     - release 4.0
+     - release 4.0, SRAMs at 2.78 mW (estimate)
      - limit
    * - VDD
-     - 2.03%
      - 2.04%
+     - 2.19% (15.3 mV)
+     - 2.27% (15.9 mV)
      - 2.5%
    * - VSS
-     - 2.12%
      - 2.11%
+     - 2.25% (15.8 mV)
+     - 2.34% (16.4 mV)
      - 2.5%
    * - VDDPLL
      - 0.03%
-     - 0.03%
+     - 0.03% (0.241 mV)
+     - 0.03% (0.241 mV)
      - 2%
 
-Sign-off's ``ir_drop_pct`` is the worst of the three, 2.11% (14.8 mV on VSS).
+Sign-off's ``ir_drop_pct`` is the worst of the three, 2.25% (15.8 mV on
+VSS), and 2.34% (16.4 mV on VSS) with the SRAMs at 2.78 mW. Both leave VSS
+0.16 to 0.25 points under its limit for the chip's own share.
 
 Sign-off's clock figures
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's ``clock_skew_ns`` and ``clock_latency_ns`` are the largest
 spread and the largest mean arrival over every clock, mode and corner. In
-release 3.0, as in release 2.1, both come from ``scan_clk`` in the ``shift``
+release 4.0, as in release 3.0, both come from ``scan_clk`` in the ``shift``
 mode at SS, which reaches the ring node's registers through the ring clock's
 tree and the core's through the core clock's tree. Its earliest sink is a ring
-register (``u_ring.out_data[5]``, 339.5 ps). The core clock in ``func`` mode
-is the one that the chip times, and its spread at SS falls from 48.0 to
-36.7 ps.
+register (``ring_data_in[1]``, 334.8 ps). The core clock in ``func`` mode is
+the one that the chip times. Its spread at SS rises from 36.7 to 46.4 ps.
+Over its 620 port registers alone the spread is 16.8 ps at SS, against the
+40 ps that sign-off allows them. The ring clock's spread rises from 6.5 to
+16.3 ps, because the lockup latches of chains 1 and 2 (260.8 and 260.9 ps) now
+sit on its tree. Its 200 registers lie within 3.1 ps.
 
-.. list-table:: Clock arrival at the register clock pins, from sign-off's timing (run 024 for release 2.1, run 029 for release 3.0)
+.. list-table:: Clock arrival at the register clock pins, from sign-off's timing (run 029 for release 3.0, run 035 for release 4.0)
    :header-rows: 1
 
    * - clock, mode, corner
      - sinks
-     - mean arrival, release 3.0
-     - spread, release 3.0 (earliest to latest)
-     - mean and spread, release 2.1
+     - mean arrival, release 4.0
+     - spread, release 4.0 (earliest to latest)
+     - mean and spread, release 3.0
    * - ``scan_clk``, ``shift``, SS
-     - 13,169
-     - 433.1 ps (``clock_latency_ns``)
-     - 117.6 ps (``clock_skew_ns``), 339.5 to 457.2 ps
-     - 417.0 ps, 103.3 ps
+     - 13,180
+     - 397.9 ps (``clock_latency_ns``)
+     - 90.7 ps (``clock_skew_ns``), 334.8 to 425.5 ps
+     - 433.1 ps, 117.6 ps
    * - ``core_clk``, ``func``, SS
-     - 12,969
-     - 266.9 ps
-     - 36.7 ps, 249.5 to 286.2 ps
-     - 272.6 ps, 48.0 ps
+     - 12,978
+     - 259.9 ps
+     - 46.4 ps, 240.1 to 286.5 ps
+     - 266.9 ps, 36.7 ps
    * - ``ring_clk``, ``func``, SS
-     - 200
-     - 274.5 ps
-     - 6.5 ps, 269.2 to 275.7 ps
-     - 257.3 ps, 20.7 ps
+     - 202
+     - 246.5 ps
+     - 16.3 ps, 244.6 to 260.9 ps
+     - 274.5 ps, 6.5 ps
 
-The core clock's mean at SS, 266.9 ps, is sign-off's
-``clock_arrival_core_clk_func_SS_ns``. The lead check's mean of 265.1 ps in
-Port timing is taken over 12,993 registers at the middle of their early and
-late arrivals, so the two differ by about 2 ps.
+The core clock's mean at SS, 259.9 ps, is sign-off's
+``clock_arrival_core_clk_func_SS_ns``. The lead check's mean of 257.1 ps in
+Port timing is taken over 13,002 registers at the middle of their early and
+late arrivals, so the two differ by about 3 ps.
 
 What the chip must hold
 -----------------------
 
 * ``pll_ref_clk`` at 25 MHz and ``ring_clk`` at 100 MHz run from power-up,
   because the PLL is programmed over the ring before the core clock exists.
+* ``PLL_CONFIG`` holds 0x002D or 0x0032 while the PLL runs, the two
+  configurations that release 4.0 is signed off for. A release 3.0 part runs
+  at 0x002D alone.
 * ``PLL_CONFIG`` is written only while ``PLL_CONTROL`` is 1. The block refuses
   other writes and sets ``CONFIG_REFUSED``, and its configuration pins change
   only while the PLL's reset has been held for a ring cycle.
@@ -1274,31 +1372,36 @@ Not checked
    * - item
      - reason
    * - the block's timing models against flat timing of the chip
-     - there is no chip netlist yet. Release 3.0's models were read in a small
-       top in two timers (``make views-model-check``, run 029), which shows
-       that their arcs are used, not that they equal flat timing
+     - there is no chip netlist yet. Release 4.0's models were read in a
+       small top in two timers (``make views-model-check``, run 036), which
+       shows that their arcs are used, not that they equal flat timing
    * - hold inside the block in flat chip timing
-     - not run. The block's own hold margin at FF by sign-off is 9.3 ps in
-       both modes (run 029), and flat timing can read a few ps less than the
-       block alone
+     - not run. The block's own hold margin at FF by sign-off is 10.7 ps in
+       ``func`` and 7.2 ps in ``shift`` (``hdr_data[44]``, run 035), and flat
+       timing can read a few ps less than the block alone. The 6 ps that the
+       project keeps for it leaves 1.2 ps in ``shift``
    * - the neighbours' insertion range at both of its ends
      - the models were read in the small top with the forwarded clocks as
        the block gives them, not with a neighbour's tree at the least and
        greatest insertion of the Port timing section
    * - coupling of the signal nets that cross the PLL on M6 and M7
-     - no clock wire crosses the PLL in release 3.0, but 291 signal nets on
-       M6 and 231 on M7 do, above its M1 to M5 blockage. The PLL check also
-       counts 20 nets with M5 over the PLL's outline. Eighteen of them are
-       the nets on its own signal pins, and the other two land a via at its
-       edge with at most 0.16 um of M5. The PLL has no model of its
-       sensitivity to such wires
+     - no clock wire crosses the PLL in release 4.0, but 256 signal nets on
+       M6 and 212 on M7 do, above its M1 to M5 blockage (run 035). The PLL
+       check also counts 20 nets with M5 over the PLL's outline, as in
+       release 3.0, where 18 of them were the nets on its own signal pins and
+       the other two landed a via at its edge with at most 0.16 um of M5.
+       Release 4.0's 20 were not sorted in this way. The PLL has no model of
+       its sensitivity to such wires
    * - SRAM timing and power
      - the kit's SRAM has a typical view only, derated by 10%, and no layout,
        so every figure that rests on it is an estimate and the GDS holds
-       empty SRAM cells
+       empty SRAM cells. Its power at 1.25 GHz is taken from the
+       specification's 1.125 GHz figure at the same energy an access
    * - the PLL
      - a black box with a behavioural model. Its jitter enters only as part of
-       the setup uncertainty, and the GDS holds an empty PLL cell
+       the setup uncertainty, and the GDS holds an empty PLL cell. Its lock
+       at a multiplier of 50 and its jitter at 1.25 GHz wait for the PLL's
+       owner (Fast grade)
    * - scan capture and test coverage
      - only shift is timed (mode ``shift``) and simulated through every
        chain. Capture with ``scan_en`` low, the switching of ``scan_en``, and
@@ -1315,7 +1418,7 @@ Not checked
        fail: set a cycle early and a cycle late, judged against the other
        set's count, kept over a reset, cleared by bit 0, and cleared by any
        write with bit 1 high. Sign-off's faults check catches all six, in the
-       ``config_sets`` and ``warm_reset`` runs. Other changes to the flag's
+       ``config_sets`` and ``warm_reset`` runs at 0x0032 (run 035). Other changes to the flag's
        logic are covered only as far as these runs reach
    * - a write in the first core cycle after ``PLL_CONTROL`` and cold resets
      - the ring node refuses a core access until it sees the core out of
@@ -1326,10 +1429,10 @@ Not checked
      - sign-off's routing check holds nets of a non-default rule to the LEF's
        spacing, not to the rule's. The trunk's double spacing on M6 and M7
        rests on the router, which wrote none of the trunk's wire as TAPER in
-       release 3.0's routing
+       release 4.0's routing
    * - design rules over the whole block
      - sign-off's DRC deck ran on 76 of the die's 378 windows, and its
-       37,748 markers in 16 rules that stock blocks break too were not
+       37,346 markers in 16 rules that stock blocks break too were not
        judged. The SRAMs and the PLL are black boxes of their LEF pins
    * - devices in LVS
      - the kit has no LVS deck for ASAP7. Sign-off traced the GDS's metal

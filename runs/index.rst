@@ -362,6 +362,26 @@ command's are marked (sign-off).
      - 2 gcell edges
      - 0 router markers
      -
+   * - 035 release 4.0's sign-off
+     - c08f1da
+     - SIGNOFF PASS of ``vdec`` with ``--record``, every goal met, faults
+       6 of 6; 48 of 48 grade runs
+     - +27.6 ps (sign-off)
+     - 0
+     - +7.2 ps (FF, shift, sign-off)
+     - 2 gcell edges
+     - 0 router markers, 0 DRC
+     - 10,525 um2
+   * - 036 release 4.0
+     - fe5d6c7
+     - SIGNOFF PASS of ``vdec`` with the release bars from a clean checkout,
+       faults 6 of 6, lock passed; every project check passes; CI 11 of 11
+     - +27.6 ps (sign-off)
+     - 0
+     - +7.2 ps (FF, shift, sign-off)
+     - 2 gcell edges
+     - 0 router markers, 0 DRC
+     - 10,525 um2
 
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
@@ -380,4 +400,5 @@ run 027 load-enable banks behind new gates (not taken), run 028 release
 3.0's clock structure trials, run 029 release 3.0's sign-off, run 030
 release 3.0, run 031 the testbench at both speed grades, run 032 the
 sign-off with it and the flag's faults, run 033 its rebuild on a new
-machine, run 034 the layouts at 0.800 ns.
+machine, run 034 the layouts at 0.800 ns, run 035 release 4.0's sign-off,
+run 036 release 4.0.

@@ -149,7 +149,8 @@ spare-cells-unlisted-broken:
 	  --connections $(CHECK_CASES)/spare_cells/unlisted.connections > $(BROKEN_DIR)/spare_cells_unlisted.log 2>&1; \
 	  $(call refused,$(BROKEN_DIR)/spare_cells_unlisted.log,^FAIL spare_1_inv_0 A is on net eco_nand$(comma) .*the connection list does not name it,a spare input on an ECO net that the list leaves out)
 
-# clock wires over the PLL in the routed layout; signal nets may cross it on M6 and M7
+# clock wires over the PLL in the routed layout; signal nets may cross it on M6 and M7, and in its
+# keep-out on M1 to M5 only the nets of its pins may run, on M5 within the opening at the pins
 .PHONY: pll-clock-wires pll-clock-wires-broken
 pll-clock-wires:
 	@mkdir -p $(CHECKS_DIR)
@@ -168,6 +169,26 @@ pll-clock-wires-broken:
 	@checks/pll_clock_wires --def $(CHECK_CASES)/pll_clock_wires/pin_nets.def $(addprefix --lef ,$(FLOW_LEFS)) \
 	  > $(BROKEN_DIR)/pll_clock_wires_pins.log 2>&1; \
 	  $(call refused,$(BROKEN_DIR)/pll_clock_wires_pins.log,^FAIL clock net pll_ref_clk on u_pll.u_pll/ref_clk runs over the PLL outside the opening at its pins: M6 ,the reference clock on M6 over the PLL west of the opening at its pins)
+	@checks/pll_clock_wires --def $(CHECK_CASES)/pll_clock_wires/opening_signal.def $(addprefix --lef ,$(FLOW_LEFS)) \
+	  > $(BROKEN_DIR)/pll_clock_wires_opening.log 2>&1; \
+	  $(call refused,$(BROKEN_DIR)/pll_clock_wires_opening.log,^FAIL keep-out: wire of net1418 on M5 from (206.160$(comma) 37.956) to (206.184$(comma) 39.196) um$(comma) and the net is not on a pin of the PLL,a signal net on M5 within the opening at the PLL pins)
+	@checks/pll_clock_wires --def $(CHECK_CASES)/pll_clock_wires/pin_net_south.def $(addprefix --lef ,$(FLOW_LEFS)) \
+	  > $(BROKEN_DIR)/pll_clock_wires_south.log 2>&1; \
+	  $(call refused,$(BROKEN_DIR)/pll_clock_wires_south.log,^FAIL keep-out: wire of _014674_ (u_pll.u_pll/lock) on M5 from (207.264$(comma) 29.988) to (207.288$(comma) 42.972) um$(comma) outside the opening,the lock net on M5 over the PLL south of the opening at its pins)
+	@checks/pll_clock_wires --def $(CHECK_CASES)/pll_clock_wires/halo_m3.def $(addprefix --lef ,$(FLOW_LEFS)) \
+	  > $(BROKEN_DIR)/pll_clock_wires_halo.log 2>&1; \
+	  $(call refused,$(BROKEN_DIR)/pll_clock_wires_halo.log,^FAIL keep-out: wire of fetch_data\[19\] on M3 from (188.784$(comma) 22.014) to (188.802$(comma) 28.674) um$(comma) and the net is not,a port net on M3 in the halo of the PLL)
+	@checks/pll_clock_wires --def $(CHECK_CASES)/pll_clock_wires/diagonal.def $(addprefix --lef ,$(FLOW_LEFS)) \
+	  > $(BROKEN_DIR)/pll_clock_wires_diagonal.log 2>&1; \
+	  $(call refused,$(BROKEN_DIR)/pll_clock_wires_diagonal.log,^FAIL 1 signal net with routing that was not understood$(comma) so the keep-out cannot be judged; first net1418: ,a diagonal M5 wire)
+	@checks/pll_clock_wires --def $(CHECK_CASES)/pll_clock_wires/no_pll.def $(addprefix --lef ,$(FLOW_LEFS)) \
+	  > $(BROKEN_DIR)/pll_clock_wires_no_pll.log 2>&1; \
+	  $(call refused,$(BROKEN_DIR)/pll_clock_wires_no_pll.log,^FAIL 0 instances of pll_dec$(comma) 0 of them placed,a layout without the PLL)
+	@checks/pll_clock_wires --def $(CHECK_CASES)/pll_clock_wires/open_pins.def $(addprefix --lef ,$(FLOW_LEFS)) \
+	  > $(BROKEN_DIR)/pll_clock_wires_open.log 2>&1 \
+	  && grep '^pll_clock_wires: PASS, .* 5 shapes of the PLL.s pin nets within the opening at its pins$(comma) 0 others$$' \
+	  $(BROKEN_DIR)/pll_clock_wires_open.log \
+	  || { cat $(BROKEN_DIR)/pll_clock_wires_open.log; echo "the pin nets within the opening were not passed"; exit 1; }
 
 # every leaf net of the register clock tree at the typical corner on the final parasitics, against the
 # tree's fanout limits and the edge bar at a clock pin

@@ -6,6 +6,7 @@
     "rtl/vdec_clock_gate.sv",
     "rtl/vdec_clock_mux.sv",
     "rtl/vdec_reset_mux.sv",
+    "rtl/vdec_port_gate.sv",
     "rtl/vdec_pll.sv",
     "rtl/vdec_clkrst.sv",
     "rtl/vdec_ring.sv",

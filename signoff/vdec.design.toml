@@ -73,6 +73,20 @@ reason = "read data are loaded before the acknowledge rises and held until the r
 [[crossing]]
 scheme = "other"
 from = ["ring_rst_n"]
+to = ["u_clkrst.cold_hold"]
+modes = ["func"]
+reason = "ring_rst_n sets the cold reset at once; it is released on the edge on which the warm synchronizer releases the core reset, and ring_rst_n rises only while the PLL is in reset and the core clock stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n", "u_ring.pll_control", "u_clkrst.ring_stages"]
+to = ["u_hdr_ready_gate.port_live", "u_intake.u_coef_ready_gate.port_live", "u_winfill.u_fill_ready_gate.port_live", "u_winfill.u_fetch_valid_gate.port_live", "u_recon.u_recon_valid_gate.port_live"]
+modes = ["func"]
+reason = "the PLL reset clears the handshake outputs' enables at once, while the core clock stops; it is released with the core in reset, when each enable's set input is already 1 and its handshake register is cleared on the same edge, so a late release only sets the enable one edge later with the output low either way"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
 to = ["u_clkrst.lock_lost_latch"]
 modes = ["func"]
 reason = "the PLL reset only blocks the lock-loss latch's asynchronous set, because lock falls in every reset of the PLL; the latch is read through a two-flop synchronizer"
@@ -98,13 +112,8 @@ reason = "in scan mode the resets come straight from the ports and are held whil
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clkrst.warm_stages", "u_clkrst.cold_stages"]
-reason = "the core domain's reset state is shown to the ring domain through two-flop synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_clkrst.cold_pending"]
-reason = "the ring domain holds the cold reset until the core domain shows it, taken in by the cold reset synchronizer"
+from = ["u_clkrst.warm_stages"]
+reason = "the core domain's reset state is shown to the ring domain through a two-flop synchronizer"
 
 # test mode
 [[crossing]]

@@ -128,10 +128,11 @@ and south interfaces from ``clk_out_north`` and ``clk_out_south``. Port timing
 below gives the budgets and the forwarded clocks' delays.
 
 While the PLL is in reset (``PLL_CONTROL`` or a cold reset) both clock
-outputs stop. The neighbours stop at the same time, so no transfer is lost,
-and the block's port registers clear on the first edges after the clock
-returns. A loss of lock holds the core in reset, and the outputs carry
-whatever the PLL gives until lock returns.
+outputs stop. The neighbours stop at the same time, and every valid and ready
+output of the core domain goes low as the PLL enters reset, so no transfer
+completes on the first edge after the clock returns. A loss of lock holds the
+core in reset, and the outputs carry whatever the PLL gives until lock
+returns.
 
 Port timing
 -----------
@@ -399,8 +400,12 @@ Resets
 
 Both resets may be asserted at any time. The core domain leaves reset on the
 third core clock edge after ``rst_n`` is high, the PLL is out of reset and
-lock is high. While the core is in reset every valid and ready output of the
-core domain is low.
+lock is high, and the readies rise on the fourth. While the core is in reset
+every valid and ready output of the core domain is low. They are low from
+power-up and go low at once when the PLL enters reset. After ``rst_n`` falls
+or lock is lost with the clock running they go low on the next core clock
+edge, and a transfer on that edge completes at the port (interface
+specification, section Resets and modes).
 
 Power-up
 ~~~~~~~~
@@ -476,7 +481,7 @@ Warm reset, cold reset and loss of lock
        output of the north and south interfaces on the next core clock edge.
        The PLL, both clock outputs, the ring node and the configuration sets
        keep running. The core leaves reset on the third core clock edge after
-       ``rst_n`` rises
+       ``rst_n`` rises, and the readies rise on the fourth
      - keeps the memory fabric running (next subsection)
    * - loss of lock
      - The core domain is held in reset while ``lock`` is low, as for
@@ -485,15 +490,17 @@ Warm reset, cold reset and loss of lock
      - reads ``STATUS``, clears ``LOCK_LOST`` by writing 1 to it, and resets
        the neighbours if their state depends on the lost cycles
    * - ``ring_rst_n`` low (cold reset)
-     - The PLL enters reset, so both clock outputs stop low and the core is in
-       reset. The ring node ignores input frames and drives no frame, and every
-       ring and core register returns to its reset value
+     - The PLL enters reset, so both clock outputs stop low, the core is in
+       reset and every valid and ready output goes low at once. The ring node
+       ignores input frames and drives no frame, and every ring and core
+       register returns to its reset value
      - resets the memory fabric with it, then starts again from step 2 of
        Power-up
    * - ``PLL_CONTROL`` written 1
-     - The PLL enters reset and both clock outputs stop low. The core is in a
-       warm reset until the PLL is released and locks. The ring node and the
-       configuration sets keep their values
+     - The PLL enters reset, both clock outputs stop low and every valid and
+       ready output goes low at once. The core is in a warm reset until the
+       PLL is released and locks. The ring node and the configuration sets keep
+       their values
      - lets the neighbours stop with the clock, and keeps the memory fabric's
        requests as for a warm reset
 
@@ -638,8 +645,10 @@ The block is one node of the chip's register ring, at address 0x21, clocked by
 ``ring_clk`` at 100 MHz. A frame is 7 bytes, one a cycle while the frame
 signal is high: node address, command, register address and 4 data bytes.
 The node passes on every frame, served or not, between 1 and 24 cycles after
-its last byte arrives, and the sender must leave at least 32 idle cycles
-between the ends of two frames. The chip must put the node on a ring whose
+its last byte arrives. The last bytes of two frames must be at least 32
+cycles apart (25 idle cycles between them). A frame may start on the third
+``ring_clk`` edge after ``ring_rst_n`` rises or later. An earlier one is
+dropped and may set ``FRAME_ERROR``. The chip must put the node on a ring whose
 ``ring_clk`` runs from power-up, because the PLL is programmed through it.
 
 .. list-table::
@@ -861,10 +870,12 @@ constraints/func.sdc and constraints/common.sdc. In scan shift
      - ``set_max_delay 1000 -ignore_clock_latency -from [get_ports
        ring_rst_n]`` and ``set_false_path -hold -from [get_ports
        ring_rst_n]``. No exception is needed at the pin itself.
-     - "ring_rst_n is asynchronous and reaches the ring and cold reset
-       synchronizers, their scan-mode bypasses and the PLL reset, so only its
-       wire is bounded" and "a synchronizer needs no hold check on
-       ring_rst_n"
+     - "ring_rst_n is asynchronous and reaches the ring reset synchronizer,
+       the cold reset register, the PLL reset and the handshake outputs'
+       enables behind it, and their scan-mode bypasses, so only its wire is
+       bounded" and "a synchronizer needs no hold check on ring_rst_n, and the
+       cold reset register and the enables see it change only while the PLL
+       is in reset and the core clock stopped"
    * - ``cfg[15:0]``
      - input
      - ``pll_config`` of ``u_ring``, the holding register

@@ -249,7 +249,10 @@ are both at the head of their streams. If their sequence numbers are equal,
 both are taken. Otherwise the stream that is behind, by the modulo-256
 difference (1 to 127 behind), loses its whole macroblock, a difference of 128
 counts the header as behind, and the sticky bit ``SEQUENCE_MISMATCH`` is set.
-Pairing is repeated until the numbers match. After a core reset both streams
+Pairing is repeated until the numbers match. A header that loses its
+macroblock takes its mark of the first macroblock of a picture with it, so the
+windows are not emptied and the picture parity does not change until the next
+first macroblock that is taken. After a core reset both streams
 discard beats up to their next start beat and then pair by this rule, so a
 reset in the middle of a macroblock never pairs a header with another
 macroblock's coefficients.
@@ -418,7 +421,7 @@ Fetch request
      - field
    * - 15:0
      - x, signed. Strip: first luma pixel (32 s). Far row: first pixel of the
-       plane, a multiple of 8
+       row's filter support, rounded down to a multiple of 8
    * - 31:16
      - y, signed. Strip: first luma line of the window. Far row: line of the
        plane
@@ -466,8 +469,8 @@ holding 4 words of the requested line, starting at x.
      - word 3
      - odd line, word 1
 
-``fill_ready`` is low only while a far-row beat waits for the lanes, or while
-the block is in reset.
+While a beat is owed, ``fill_ready`` is low only while a far-row beat waits
+for the lanes, or while the block is in reset.
 
 Throughput and latency
 ----------------------
@@ -487,9 +490,12 @@ cycles, and 32 for a bidirectional macroblock, when its blocks are inside
 windows that have landed, when no earlier macroblock is in the block, and when
 its coefficients are offered no later than its header, back to back, with the
 tokens of Y0 and Y1 in at most four beats. Each further token beat ahead of
-the end of Y1 adds a cycle. The far-row requests of a macroblock are issued
-back to back, so a far block adds the fabric's latency once and a cycle for
-each of its rows. A strip that has not landed adds the time until it lands.
+the end of Y1 adds a cycle. The far-row requests of a macroblock are issued in
+lane order at one lane row a cycle, a row inside the window taking its cycle
+too, with no other request between them. A bidirectional macroblock with one
+reference far therefore spaces its requests two cycles apart. A far block adds
+the fabric's latency once and a cycle for each lane row. A strip that has not
+landed adds the time until it lands.
 
 Register ring
 -------------
@@ -499,8 +505,10 @@ while ``ring_in_frame`` is high. A frame is received whole, served when it is
 addressed to this node, and sent on ``ring_out_data`` and ``ring_out_frame``
 with the same framing. The node sends a frame no earlier than one cycle after
 its last byte arrived and no later than 24 cycles after. Frames that are not
-addressed to the node pass unchanged, in order. The sender must leave at least
-32 idle cycles between the ends of two frames.
+addressed to the node pass unchanged, in order. The last bytes of two frames
+must be at least 32 cycles apart (25 idle cycles between them). A frame may
+start on the third ``ring_clk`` edge after ``ring_rst_n`` rises or later. An
+earlier one is dropped and may set ``FRAME_ERROR``.
 
 .. list-table:: Frame
    :header-rows: 1
@@ -668,7 +676,8 @@ Set s has base B = 0x10 + 0x20 s.
      - ``PICTURE_CONTROL``
      - bit 0 ``q_scale_type``, bits 2:1 ``intra_dc_precision``, bit 3
        ``alternate_scan``, bits 13:8 ``window_above`` (0 to 60 in steps
-       of 4, bits 9:8 ignored, so the chroma window starts on an even line)
+       of 4, bits 9:8 stored and read back but not used, so the chroma window
+       starts on an even line)
    * - 0x50
      - ``CORE_STATUS``
      - bit 0 ``SEQUENCE_MISMATCH`` (sticky, write 1 to clear), bit 1
@@ -686,7 +695,11 @@ Both sets reset to the same values: filter phases 0 to 3 are (0, 64, 0, 0),
 (-4, 54, 16, -2), (-4, 36, 36, -4) and (-2, 16, 54, -4) for luma and chroma,
 the intra weights are the low 4x4 of the MPEG-2 default intra matrix (8 16 19
 22, 16 16 22 24, 19 22 26 27, 22 22 26 27), the non-intra weights are 16, and
-``PICTURE_CONTROL`` is 0x1C00. Writes to a read-only bit are ignored. A
+``PICTURE_CONTROL`` is 0x1C00. Writes to a read-only bit are ignored, and
+writes to ``NODE_INFO`` and ``MB_COUNT`` are ignored without error. Bits that
+a register of either table does not define read as zero. A read of
+``MB_COUNT`` that the core takes in cycle t counts the macroblocks whose last
+beat transferred in cycle t - 2 or earlier. A
 macroblock paired in cycle t counts in ``SET_IN_FLIGHT`` from cycle t + 2
 until its last output beat leaves, because the accept is registered before it
 is counted.
@@ -769,10 +782,16 @@ Resets and modes
        locks
 
 The core domain leaves reset on the third core clock edge after ``rst_n`` is
-high, the PLL is out of reset and lock is high. Every ready and valid output of
-the core domain is low while it is in reset, so no port accepts a transfer
-while the logic behind it is in reset. In the first cycle after reset every
-port may transfer.
+high, the PLL is out of reset and lock is high, and the readies rise on the
+fourth. Every ready and valid output of the core domain is low while it is in reset, so
+no port accepts a transfer while the logic behind it is in reset. The outputs
+are low from power-up and go low at once when the PLL is put in reset, which
+stops the core clock, so no transfer completes on the first edge after the
+clock returns. When ``rst_n`` falls or lock is lost with the clock running, the
+outputs go low on the next core clock edge. A transfer on that edge still
+completes at the port. A fetch request or fill beat taken there is counted
+among the owed beats, a header or coefficient beat is dropped, and a
+reconstructed beat is delivered.
 
 The PLL reset pin is asserted by ``ring_rst_n`` low, by ``PLL_CONTROL`` and by
 ``scan_mode``. ``scan_mode`` selects ``scan_clk`` for the core and ring

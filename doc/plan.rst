@@ -59,8 +59,9 @@ filtered rows for each direction, about 4,500 cells. The transport register,
 coefficient selection, bidirectional average and output register are shared
 by all lanes, about 2,000 cells. ``LANES`` is planned at 4, which gives the
 20,000 cells above. The RTL accepts 4 and 8. With 8, lanes 4 to 7 take the
-backward rows while lanes 0 to 3 take the forward rows, so a bidirectional
-macroblock reads both windows in the same cycle. The block then grows to about
+backward rows and lanes 0 to 3 the forward rows, but the read sequencer still
+issues one source row a cycle, so 8 lanes give the cycle counts of 4. The
+block then grows to about
 68,000 cells, which would fill the middle region of the floorplan to about 78%
 against its 65%, so 8 lanes is a trial for synthesis and simulation. Other values bring nothing or miss
 the goals (see Lane schedule).
@@ -107,7 +108,10 @@ it after a cold reset only, and clears what survives a warm reset.
      - ring node, ring-domain registers, PLL control, request and
        acknowledge to ``vdec_regs``
    * - ``vdec_clkrst``
-     - clock multiplexers, reset synchronizers, lock-loss latch
+     - clock multiplexers, reset synchronizers, cold reset, lock-loss latch
+   * - ``vdec_port_gate``
+     - a ready or valid output of the core domain, held low while the PLL is
+       in reset
    * - ``vdec_sram_2p``, ``vdec_clock_gate``, ``vdec_clock_mux``,
        ``vdec_sync``, ``vdec_pll``
      - wrappers of the SRAM macro, the ICG cell, the clock multiplexer, the
@@ -398,16 +402,16 @@ interleaved backward rows. The bidirectional average adds one more cycle.
    * - 8
      - 1
      - 25 / 34
-     - 25 / 34
+     - 50 / 68
      - 18 / 18
-     - 19 / 19
+     - 23 / 23
      - yes, trial
 
 The cycles a macroblock are the lanes' busy cycles. The fill port sets a
 second bound, derived in Reference windows. Below 4 lanes the first prediction
 row misses 24 cycles in both motion types and 32 when bidirectional, and a
-field-motion macroblock misses 40 cycles. From 5 to 7 lanes nothing is gained
-over 4. The RTL therefore implements 4 and 8.
+field-motion macroblock misses 40 cycles. From 5 to 8 lanes nothing is gained
+over 4. The RTL implements 4, and 8 as a trial.
 
 Two vertical filters a lane are needed for field motion. With one, an output
 row takes two filter cycles, the store cannot take a new row until its oldest
@@ -469,8 +473,8 @@ measures the real ones.
 
 A bidirectional macroblock interleaves forward and backward rows, so its
 backward row 3 is issued four cycles later, and the average takes one cycle.
-It reaches ``recon_data`` at cycle 23. With 8 lanes both rows are issued
-together and the figure is 19.
+It reaches ``recon_data`` at cycle 23. With 8 lanes the read sequencer
+still issues one row a cycle, so the figure is the same.
 
 The residual path must keep up when the coefficient start beat is offered in
 the same cycle as the first header beat after an idle gap. The first reduced
@@ -537,9 +541,9 @@ holds for up to five beats.
      - 23
      - 32
    * - bidirectional, 8 lanes
-     - 19
+     - 23
      - 20
-     - 20
+     - 23
      - 32
 
 A far block, or a strip that has not landed, stalls the read sequencer, and
@@ -684,8 +688,11 @@ plane, and each half in field motion, is tested as a block of its own.
 A far block is fetched a row at a time, in the order the lanes take the rows,
 so a reference whose planes are all far takes 25 requests in frame motion and
 34 in field motion.
-The requests are issued back to back after the strip requests that the same and
-earlier macroblocks need, the beats stream through the alignment stage into
+The requests follow the strip requests that the same and earlier macroblocks
+need. They are issued in lane order at one lane row a cycle, a row inside the
+window taking its cycle too, with no other request between them, so a
+bidirectional macroblock with one reference far spaces its requests two cycles
+apart. The beats stream through the alignment stage into
 the lanes, and prediction waits for the fabric's round trip and then one row a
 cycle. With a fabric latency of 200 cycles a far block costs about 230 cycles,
 so the worst row's margin covers about ten far blocks.
@@ -1287,9 +1294,8 @@ without slack, against three or four with it, and timing on the global routes
 stayed met after repair (run 028). The repair on global routes runs in up to
 three rounds, each routing the changed nets again.
 
-Detailed routing starts only from repaired global routes with at most one
-gcell edge over capacity. The aim is none, and release 2.0 started from one, a
-single track of M6 over an SRAM cluster.
+Detailed routing starts only from repaired global routes with at most four
+gcell edges over capacity, the guard that the flow applies. The aim is none.
 
 Resets, modes and scan
 ----------------------
@@ -1319,9 +1325,15 @@ The ASAP7 scan flop has no asynchronous reset, so every datapath and control
 flop resets synchronously on ``core_reset`` (active high). The synchronizer
 holds ``core_reset`` for two clock edges after its inputs clear, so every
 synchronous reset takes effect even when the clock was stopped through the
-reset. Only the reset synchronizers and the lock-loss latch use asynchronous
-flops. The latch is set by any drop of lock while the PLL is out of reset and
-is cleared from the ring.
+reset. Only the reset synchronizers, the cold reset's register, the
+handshake outputs' enables and the lock-loss latch use asynchronous flops. The
+latch is set by any drop of lock while the PLL is out of reset and is cleared
+from the ring. The cold reset's register is set by ``ring_rst_n`` and cleared
+on the edge on which the warm synchronizer releases ``core_reset``. Each ready
+and valid output of the core domain is its register gated by an enable that
+the PLL reset clears at once and the first core edge in reset sets, because
+the PLL reset stops the clock before a synchronous reset can clear the
+register.
 
 The modes are ``func`` and ``shift``, each with its own SDC. In ``shift``,
 ``scan_mode`` selects ``scan_clk`` at both clock multiplexers, so every chain
@@ -1335,9 +1347,8 @@ whose insertion delays differ. It takes its clock from ahead of the clock gate
 of the flop before it, which ``scan_en`` holds open in the shift, so that no
 clock gate clocks a latch and the clock tree may copy every gate. A
 synchronizer's first stage stands right before its second stage where it
-drives only that stage's data input, through an inverter at most. The reset
-synchronizers and the lock-loss latch
-stay off the chains, and no chain ends on a synchronizer's first stage. Clock
+drives only that stage's data input, through an inverter at most. The
+asynchronous flops stay off the chains, and no chain ends on a synchronizer's first stage. Clock
 gates are ICG cells behind ``vdec_clock_gate`` with their test enable on
 ``scan_en``, so gated flops shift. ``scan_en`` gets a buffer tree. Until the
 chains are stitched, ``scan_out`` is tied low in the RTL.

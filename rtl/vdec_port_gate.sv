@@ -3,28 +3,39 @@
 // the register; with the clock running the register alone clears the output, on the next edge
 module vdec_port_gate (
   input  logic clock,
-  input  logic clear,
+  input  logic ring_clear,
+  input  logic pll_clear,
   input  logic core_reset,
   input  logic scan_mode,
   input  logic port_register,
   output logic port_out
 );
 
-  // cleared at once by the PLL reset, so it holds at power-up and over a stopped clock; set on an
-  // edge in reset, the edge that also clears the register, so the output stays low over that edge.
-  // The clear is released while the core is in reset, when the set is already 1 and the register
-  // already cleared or clearing, so a release near an edge can only set it one edge later.
-  logic port_live;
+  // each enable is cleared at once, one by ring_rst_n and one by the PLL's hold from the ring, and
+  // set on an edge in reset, the edge that also clears the register. Two registers, so that each
+  // clear reaches a pin of its own and a simulation started with the PLL held still sees ring_rst_n
+  // fall. A clear is released with the core in reset, when the set is already 1 and the register
+  // already cleared or clearing, so a release near an edge can only set an enable one edge later.
+  logic ring_live;
+  logic pll_live;
 
-  always_ff @(posedge clock or posedge clear) begin
-    if (clear) begin
-      port_live <= 1'b0;
+  always_ff @(posedge clock or posedge ring_clear) begin
+    if (ring_clear) begin
+      ring_live <= 1'b0;
     end else if (core_reset) begin
-      port_live <= 1'b1;
+      ring_live <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock or posedge pll_clear) begin
+    if (pll_clear) begin
+      pll_live <= 1'b0;
+    end else if (core_reset) begin
+      pll_live <= 1'b1;
     end
   end
 
   // scan mode shows the register, which the chains control
-  assign port_out = port_register & (port_live | scan_mode);
+  assign port_out = port_register & ((ring_live & pll_live) | scan_mode);
 
 endmodule

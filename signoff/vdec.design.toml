@@ -72,15 +72,15 @@ reason = "read data are loaded before the acknowledge rises and held until the r
 # resets
 [[crossing]]
 scheme = "other"
-from = ["ring_rst_n"]
+from = ["ring_rst_n", "rst_n", "u_ring.pll_control", "u_clkrst.ring_stages", "u_pll.u_pll/lock"]
 to = ["u_clkrst.cold_hold"]
 modes = ["func"]
-reason = "ring_rst_n sets the cold reset at once; it is released on the edge on which the warm synchronizer releases the core reset, and ring_rst_n rises only while the PLL is in reset and the core clock stopped"
+reason = "ring_rst_n sets the cold reset at once, and rises only while the PLL is in reset and the core clock stopped; the release waits for the warm synchronizer's second stage, two edges after the warm reset's inputs cleared, so it sees them settled, and a reset that returns on that edge holds the core in reset with the cold reset done"
 
 [[crossing]]
 scheme = "other"
 from = ["ring_rst_n", "u_ring.pll_control", "u_clkrst.ring_stages"]
-to = ["u_hdr_ready_gate.port_live", "u_intake.u_coef_ready_gate.port_live", "u_winfill.u_fill_ready_gate.port_live", "u_winfill.u_fetch_valid_gate.port_live", "u_recon.u_recon_valid_gate.port_live"]
+to = ["u_hdr_ready_gate.ring_live", "u_hdr_ready_gate.pll_live", "u_intake.u_coef_ready_gate.ring_live", "u_intake.u_coef_ready_gate.pll_live", "u_winfill.u_fill_ready_gate.ring_live", "u_winfill.u_fill_ready_gate.pll_live", "u_winfill.u_fetch_valid_gate.ring_live", "u_winfill.u_fetch_valid_gate.pll_live", "u_recon.u_recon_valid_gate.ring_live", "u_recon.u_recon_valid_gate.pll_live"]
 modes = ["func"]
 reason = "the PLL reset clears the handshake outputs' enables at once, while the core clock stops; it is released with the core in reset, when each enable's set input is already 1 and its handshake register is cleared on the same edge, so a late release only sets the enable one edge later with the output low either way"
 

@@ -203,7 +203,7 @@ place-check: $(PLACED_DEF)
 	  openroad -no_init -no_splash -exit scripts/check_placed.tcl
 
 # what CI runs: each step on its own, then one line of totals
-CI_STEPS := bench reset-x pll-model synth place place-check floorplan-check spare-cells-placed equivalence \
+CI_STEPS := bench reset-x pll-model support-unit synth place place-check floorplan-check spare-cells-placed equivalence \
   early checks-broken
 ci:
 	@passed=0; failed=0; \
@@ -226,6 +226,12 @@ reset-x:
 .PHONY: pll-model
 pll-model:
 	tests/unit/pll/run.sh
+
+# the clock and reset block, ring node and registers in a bench of their own, which sees the core's
+# resets; it holds the cold reset's release to the edge on which the core reset ends
+.PHONY: support-unit
+support-unit:
+	tests/unit/support/run.sh
 
 # metal-only ECOs on the routed release
 include eco/metal.mk

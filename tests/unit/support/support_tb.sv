@@ -257,10 +257,13 @@ module support_tb;
   endtask
 
   // core reset leaves on the third core clock edge after lock
+  logic cold_at_lock;
+
   task automatic check_core_reset_release;
     int edges;
     wait (pll_lock);
     lock_time = $realtime;
+    cold_at_lock = core_cold_reset;
     edges = 0;
     while (core_reset) begin
       @(posedge core_clock);
@@ -269,6 +272,35 @@ module support_tb;
     end
     check(edges == 3, $sformatf("core reset left after %0d core edges", edges));
   endtask
+
+  // a restart of the PLL: lock only after the lock time, then the core reset and the cold reset with it
+  task automatic check_restart(input logic cold);
+    check_core_reset_release();
+    check(lock_time - release_time > 31 * 40.0 && lock_time - release_time <= 32 * 40.0,
+          $sformatf("lock %f ns after reset release", lock_time - release_time));
+    check(cold_at_lock === cold, $sformatf("cold reset %b at lock, expected %b", cold_at_lock, cold));
+    check(core_cold_reset === 1'b0, "cold reset still asserted after the core reset ended");
+  endtask
+
+  // the cold reset ends on the core clock edge on which the core reset ends, outside scan mode
+  cold_release_with_core_reset : assert property (
+    @(posedge core_clock) disable iff (scan_mode) $fell(core_cold_reset) |-> $fell(core_reset)
+  );
+
+  // counted from the power-up reset, since a random start may show a fall at time zero
+  bit resets_applied = 1'b0;
+  int cold_releases = 0;
+  int cold_assertions = 0;
+
+  always @(negedge core_cold_reset) begin
+    if (resets_applied && !scan_mode) begin
+      cold_releases++;
+    end
+  end
+
+  always @(posedge core_cold_reset) begin
+    cold_assertions++;
+  end
 
   logic [15:0] config_at_release;
 
@@ -291,11 +323,13 @@ module support_tb;
     bit answered;
     logic [31:0] value;
     bit error;
+    int cold_count;
 
     // cold start, with edges on both resets for the asynchronous flops
     #2;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    resets_applied = 1'b1;
     repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     rst_n = 1'b1;
@@ -320,7 +354,7 @@ module support_tb;
     // unmapped addresses
     expect_read(8'h04, 32'h0, 1'b1);
     expect_write(8'h21, 32'h1234_5678, 1'b1);
-    expect_read(8'h52, 32'h0, 1'b1);
+    expect_read(8'h53, 32'h0, 1'b1);
 
     // configuration loads while the PLL is in reset, then the PLL starts
     expect_write(8'h01, 32'h0000_302D, 1'b0);
@@ -328,9 +362,7 @@ module support_tb;
     check(pll_config === 16'h302D, "PLL configuration pins did not follow while in reset");
     expect_write(8'h00, 32'h0, 1'b0);
     check(config_at_release === 16'h302D, "PLL sampled the wrong configuration");
-    check_core_reset_release();
-    check(lock_time - release_time > 31 * 40.0 && lock_time - release_time <= 32 * 40.0,
-          $sformatf("lock %f ns after reset release", lock_time - release_time));
+    check_restart(1'b1);
     check_pll_period();
     idle(5);
     expect_read(8'h02, 32'h0000_0001, 1'b0);
@@ -421,6 +453,7 @@ module support_tb;
     expect_write(8'h02, 32'h0000_0008, 1'b0);
 
     // a lock drop of 3 ns sets LOCK_LOST and resets the core
+    cold_count = cold_assertions;
     pll_dec_test_pkg::force_unlock = 1'b1;
     #3;
     check(core_reset === 1'b1, "core not in reset during the lock drop");
@@ -448,6 +481,17 @@ module support_tb;
     expect_read(8'h02, 32'h0000_000B, 1'b0);
     expect_write(8'h02, 32'h0000_000A, 1'b0);
 
+    // a PLL_CONTROL restart is a warm reset
+    expect_write(8'h00, 32'h1, 1'b0);
+    check(pll_lock === 1'b0 && core_reset === 1'b1, "PLL_CONTROL did not stop the PLL and reset the core");
+    expect_read(8'h02, 32'h0000_0010, 1'b0);
+    expect_write(8'h00, 32'h0, 1'b0);
+    check_restart(1'b0);
+    idle(5);
+    expect_read(8'h02, 32'h0000_0001, 1'b0);
+    expect_read(8'h31, 32'hF00D_CAFE, 1'b0);
+    check(cold_assertions == cold_count, "a lock drop or a PLL_CONTROL restart asserted the cold reset");
+
     // the PLL reset stops the clock, and a cold reset restores the sets
     expect_write(8'h00, 32'h1, 1'b0);
     check(pll_lock === 1'b0, "lock high with the PLL in reset");
@@ -456,13 +500,15 @@ module support_tb;
     ring_rst_n = 1'b0;
     idle(4);
     check(out_frame === 1'b0, "ring output frame during the ring reset");
+    check(core_cold_reset === 1'b1, "no cold reset during the ring reset");
     ring_rst_n = 1'b1;
     idle(4);
     expect_read(8'h01, 32'h0000_002D, 1'b0);
     expect_write(8'h00, 32'h0, 1'b0);
-    wait (!core_reset);
+    check_restart(1'b1);
     idle(4);
     expect_read(8'h31, 32'hFE10_36FC, 1'b0);
+    check(cold_releases == 2, $sformatf("the cold reset ended %0d times outside scan mode, 2 expected", cold_releases));
 
     // scan shift leaves the PLL pins alone
     @(negedge ring_clk);
@@ -494,7 +540,7 @@ module support_tb;
     if (errors == 0) begin
       $display("SUPPORT PASS");
     end else begin
-      $display("SUPPORT FAIL: %0d errors", errors);
+      $error("SUPPORT FAIL: %0d errors", errors);
     end
     $finish;
   end

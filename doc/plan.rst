@@ -1479,8 +1479,10 @@ applied in place, frozen at the commit that applied it (f8eae1d). Release
 applied in place, so rtl/ holds release 2.1's function, and the freeze moves
 to the commit that folds it in (33ef0fc). Release 4.0's RTL is release 3.0's
 with the two port changes of the fast grade (section Timing budgets), and the
-freeze moves to the commit that makes them (5cde782). The RTL stays in rtl/ and is
-changed in place. After the freeze a change is made only for a cause that
+freeze moved to the commit that made them (5cde782). Release 4.1's RTL is
+release 4.0's with the handshake outputs held low while the PLL is in reset
+and the cold reset released with the core reset, and the freeze is at
+658577d. The RTL stays in rtl/ and is changed in place. After the freeze a change is made only for a cause that
 can be shown: a line of a report, a finding of the design review or a
 failing test. Its commit message cites that cause, the table below lists it,
 and it comes with a test that failed before it. The flow scripts,
@@ -1511,6 +1513,16 @@ utilization that the netlist gives on this outline against the planned 52%.
        registers' enables (run 034)
      - none: the function and the cycle figures stay, which the locked
        bench, its mutants and coverage showed on the changed RTL (run 034)
+   * - 81844b3, 658577d
+     - clock and reset block, top, intake, fill unit, reconstruction
+     - the handshake outputs kept their registers' values while the PLL was
+       in reset, so the neighbours transferred on the first edge after the
+       clock returned, and the cold reset was released on the third edge of
+       an unlocked PLL (run 037)
+     - the testbench's monitor of the handshake outputs in reset, its cold
+       reset with a held fetch request in ``ring_reset`` and its
+       ``PLL_CONTROL`` restarts in ``lock_drop``, and the unit bench's
+       assertion on the cold reset's release (run 037)
 
 Verification
 ------------
@@ -1559,7 +1571,9 @@ The ``FIGURE`` lines of the workload run become the sign-off goals
        number
    * - ``lock_drop``
      - lock dropped for 3 ns and for 1 us with fetches outstanding,
-       ``LOCK_LOST`` and recovery
+       ``LOCK_LOST`` and recovery, then 8 ``PLL_CONTROL`` restarts in P and
+       B traffic with far rows at 60% ``fetch_ready`` and 50%
+       ``recon_ready``
    * - ``ring_reset``
      - a cold reset in mid-traffic with scan shift and four capture cycles
        inside it, after which ``ring_out_frame`` must stay low, ring access
@@ -1567,7 +1581,9 @@ The ``FIGURE`` lines of the workload run become the sign-off goals
        a refused PLL configuration write, reprogramming and restart, and
        ring accesses on ``scan_clk`` in ``scan_mode`` with ``ring_clk`` parked
        high and the core held in reset, then ``rst_n`` raised and lowered in
-       ``scan_mode`` while ``PLL_CONTROL`` holds the PLL
+       ``scan_mode`` while ``PLL_CONTROL`` holds the PLL, and last a cold reset
+       while a strip request is held by ``fetch_ready``, after which two P
+       macroblocks must complete
    * - ``config_sets``
      - pictures alternating between the configuration sets, writes to the idle
        set while the other is in flight, a sequence mismatch, writes to a set
@@ -1575,6 +1591,16 @@ The ``FIGURE`` lines of the workload run become the sign-off goals
        (``SET_WRITE_CONFLICT`` clear, clear and set) and the flag's clearing,
        and core reads at a 5 MHz core clock, each followed by a
        ``PLL_CONTROL`` write
+
+In every run a monitor holds the five handshake outputs low at every
+instant from each stop of the PLL (power-up, ``ring_rst_n`` low,
+``PLL_CONTROL`` written 1) until the core has left reset, and bars a transfer
+on every core edge in reset but the first one after ``rst_n`` falls or lock
+drops with the clock running. Power-up follows the integration notes'
+sequence, with every port offered a transfer before the core clock first
+runs. A unit bench of the clock and reset block, the ring node and the
+registers (``make support-unit``) asserts that ``core_cold_reset`` falls only
+on the edge on which ``core_reset`` falls.
 
 Every run takes the PLL configuration of its core clock from
 ``+pll_config`` (hex, such as ``+pll_config=0032``), and the reset value

@@ -382,6 +382,37 @@ command's are marked (sign-off).
      - 2 gcell edges
      - 0 router markers, 0 DRC
      - 10,525 um2
+   * - 037 release 4.0 rebuilt, keep-out check
+     - 1f21323
+     - PLL wire check fails release 4.0's layout: 23 other nets on M5 in
+       the opening at the PLL's pins
+     - +24.7 ps (route stage)
+     - 0
+     - +9.4 ps (FF, route stage)
+     - 2 gcell edges
+     - 0 router markers
+     - 10,525 um2
+   * - 037 fourth layout of the repaired RTL
+     - 5b52263
+     - PLL wire check passes, 18 nets routed again outside the opening;
+       trial sign-off on the second layout failed ``routing`` alone (44 M5
+       spacing violations to the closing blockages)
+     - +28.8 ps (route stage)
+     - 0
+     - +13.3 ps (FF, route stage)
+     - 1 gcell edge
+     - 0 router markers, 0 DRC
+     - not recorded
+   * - 038 release 4.1's sign-off
+     - d6df9eb
+     - SIGNOFF PASS of ``vdec`` with ``--record``, every goal met, faults
+       6 of 6; every project check passes
+     - +19.1 ps (sign-off)
+     - 0
+     - +11.0 ps (FF, both modes, sign-off)
+     - 1 gcell edge
+     - 0 router markers, 0 DRC
+     - 10,587 um2
 
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
@@ -401,4 +432,5 @@ run 027 load-enable banks behind new gates (not taken), run 028 release
 release 3.0, run 031 the testbench at both speed grades, run 032 the
 sign-off with it and the flag's faults, run 033 its rebuild on a new
 machine, run 034 the layouts at 0.800 ns, run 035 release 4.0's sign-off,
-run 036 release 4.0.
+run 036 release 4.0, run 037 the keep-out check and the layouts of the
+repaired RTL, run 038 release 4.1's sign-off.

@@ -5,22 +5,22 @@ vdec,bench_bidir_vector_latency,22
 vdec,bench_mb_cycles,29.66
 vdec,bench_p_row_mb_cycles,30.39
 vdec,bench_vector_latency,19
-vdec,cell_area_um2,10524.6
-vdec,clock_network_power_mw,7.16999
+vdec,cell_area_um2,10587.4
+vdec,clock_network_power_mw,7.36056
 vdec,core_area_um2,33059.2
 vdec,core_aspect,5.00532
 vdec,die_area_um2,35186.2
-vdec,excepted_endpoints,7464
+vdec,excepted_endpoints,7890
 vdec,exceptions,18
-vdec,hold_slack_ns,0.00723
+vdec,hold_slack_ns,0.011035
 vdec,max_delays_ns,1.8
 vdec,period_ns,40
-vdec,power_mw,84.0812
-vdec,register_power_mw,8.43449
-vdec,setup_slack_ns,0.027639
-vdec,synth_cells,58565
-vdec,timed_endpoints,58223
-vdec,wire_length_um,673101
+vdec,power_mw,84.3587
+vdec,register_power_mw,8.44628
+vdec,setup_slack_ns,0.019061
+vdec,synth_cells,58803
+vdec,timed_endpoints,58375
+vdec,wire_length_um,675681
 vdec_eco1,bench_b_row_mb_cycles,54.89
 vdec_eco1,bench_bidir_mb_cycles,58.05
 vdec_eco1,bench_bidir_vector_latency,22

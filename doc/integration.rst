@@ -9,23 +9,32 @@ straps over the whole area, so chip signals must not cross it. The port
 functions, formats and register map are in the interface specification, and
 the outline and clock tree in the plan.
 
-These notes describe release 4.0, the block of the fast speed grade. It is
-release 3.0 laid out again from RTL so that it signs off with the core clock
-at 0.800 ns (1.25 GHz, ``PLL_CONFIG`` 0x0032) at SS, 0.63 V and 100 C with
-5% on-chip variation, and hold at FF. The function, outline, pins, macro
-places, power grid, spare groups and clock structure are release 3.0's, and
-the abstract is release 3.0's byte for byte. The RTL differs from release
-3.0's only in two port groups, which were changed to meet the shorter period
-without an added cycle. As in release 3.0, each clock gate is copied once for
-every group of at most 24 registers within 20 um and sized for its load, no
-net of the core clock spans the PLL, the clock trunk is routed on M6 and M7
-at default width with double spacing, and the forwarded clocks' leads are
-trimmed when the tree is built. A part of either grade is the same silicon
-and starts at the reset configuration 0x002D (1.125 GHz). The figures are
-those of release 4.0's layout, its sign-off run and the project's checks on
-it (run 035), and its hand-off views are in ``handoff/``. The trial layouts
-at 0.800 ns that led to it are in run 034. The section Changes from release
-3.0 lists what an integrator of release 3.0 must take up.
+These notes describe release 4.1, the block of the fast speed grade. It is
+release 4.0 with three repairs, laid out again from RTL and signed off again
+with the core clock at 0.800 ns (1.25 GHz, ``PLL_CONFIG`` 0x0032) at SS,
+0.63 V and 100 C with 5% on-chip variation, and hold at FF. Each ready and
+valid output of the core domain (``hdr_ready``, ``coef_ready``,
+``fill_ready``, ``fetch_valid``, ``recon_valid``) is its register gated by
+two enables, which ``ring_rst_n`` and the PLL's hold from the ring clear at
+once and the first core clock edge in reset sets. The outputs are therefore
+low from power-up and go low at once when the PLL enters reset. The core's
+cold reset is one register, set by ``ring_rst_n`` and released on the edge
+on which the core's warm reset ends. The route keeps every net but the PLL's
+own pin nets out of the opening in the PLL's blockage at its pins, and the
+reference clock passes a buffer at the PLL keep-out's west corner.
+
+The outline, pins, macro places, power grid, spare groups and clock
+structure are release 4.0's, and the abstract is release 4.0's byte for
+byte. Each clock gate is copied once for every group of at most 24 registers
+within 20 um and sized for its load, no net of the core clock spans the PLL,
+the clock trunk is routed on M6 and M7 at default width with double spacing,
+and the forwarded clocks' leads are trimmed when the tree is built. A part of
+either grade is the same silicon and starts at the reset configuration
+0x002D (1.125 GHz). The RTL is frozen at commit 658577d. The figures are
+those of release 4.1's layout, its sign-off run and the project's checks on
+it (run 038), and its hand-off views are in ``handoff/``. The layouts that
+led to it are in run 037. The section Changes from release 4.0 lists what an
+integrator of release 4.0 must take up.
 
 Pins
 ----
@@ -85,7 +94,10 @@ Pins
 The LEF of the block gives the exact pin positions. The constraints assume
 that every input is driven as strongly as by a BUFx4_ASAP7_75t_R and that every
 output sees at most 5 fF. Every data and handshake input goes to a register
-beside its pin, and every output comes straight from a register.
+beside its pin, and every output comes straight from a register but the
+five handshake outputs, which pass one gate after their registers, with
+enables that fall only as the PLL enters reset and rise on the first core
+clock edge in reset.
 
 Clocks
 ------
@@ -189,9 +201,10 @@ The budgets are absolute, so they stay the same at both configurations. At
 0x0032 the block's side of each port has the 0.800 ns period less the budget,
 88.9 ps less than at 0x002D, and the parser cluster and the memory fabric must
 meet their side, 355 ps north and 445 ps south, with the forwarded clocks at
-1.25 GHz. Sign-off meets the block's side at 0.800 ns with +27.6 ps of
+1.25 GHz. Sign-off meets the block's side at 0.800 ns with +19.1 ps of
 setup slack at SS over every path of the ``func`` mode, port paths included,
-and +95.2 ps on the outputs alone (run 035).
+and +93.9 ps on the outputs alone (run 038). The worst path of all is an
+input, ``fill_data[50]`` into its port register.
 
 The hold budgets are 0 ps: an input may change at the reference edge and an
 output holds until it. The minimum delay of every path from a port to its
@@ -205,12 +218,12 @@ gives, at each corner, the latency from the PLL output to each pin (early to
 late, with the 5% derates), its spread, the mean clock arrival at the
 registers behind that edge's ports, and the lead of the pin's middle latency
 over that mean. The mean over every register of the core clock, which is the
-budgets' reference point, is 257.1, 192.0 and 156.0 ps at SS, TT and FF
-(13,002 registers). The port registers of both edges sit up to 5.4 ps before
-it: the south ones 0.5, 3.6 and 5.4 ps before it at SS, TT and FF, and the
-north ones 4.7, 1.8 and 0.5 ps. Figures are from the views of release 4.0
-(``handoff/``) and the project's lead check on its layout, both run 035, and
-are in ps.
+budgets' reference point, is 270.5, 201.0 and 162.0 ps at SS, TT and FF
+(13,009 registers). The port registers of both edges sit within 4.9 ps of
+it. The north ones are 2.9 and 0.6 ps before it at SS and TT and 0.6 ps after
+it at FF, and the south ones 4.9 and 1.6 ps after it at SS and TT and 0.2 ps
+before it at FF. Figures are from the views of release 4.1 (``handoff/``) and
+the project's lead check on its layout, both run 038, and are in ps.
 
 .. list-table::
    :header-rows: 1
@@ -223,46 +236,46 @@ are in ps.
      - lead of the pin
    * - SS
      - ``clk_out_north``
-     - 114.7 to 131.3
-     - 16.6
-     - 252.4 (229 registers)
-     - 129.4
+     - 118.3 to 135.6
+     - 17.3
+     - 267.6 (233 registers)
+     - 140.6
    * - SS
      - ``clk_out_south``
-     - 116.5 to 133.6
-     - 17.0
-     - 256.6 (391 registers)
-     - 131.5
+     - 127.0 to 145.3
+     - 18.2
+     - 275.4 (397 registers)
+     - 139.3
    * - TT
      - ``clk_out_north``
-     - 88.1 to 100.4
-     - 12.3
-     - 190.2
-     - 95.9
+     - 90.9 to 103.7
+     - 12.9
+     - 200.4
+     - 103.1
    * - TT
      - ``clk_out_south``
-     - 82.1 to 93.9
-     - 11.8
-     - 188.4
-     - 100.4
+     - 88.6 to 101.1
+     - 12.5
+     - 202.6
+     - 107.8
    * - FF
      - ``clk_out_north``
-     - 73.3 to 83.0
-     - 9.7
-     - 155.5
-     - 77.3
+     - 75.2 to 85.3
+     - 10.1
+     - 162.6
+     - 82.4
    * - FF
      - ``clk_out_south``
-     - 63.3 to 72.0
-     - 8.7
-     - 150.6
-     - 83.0
+     - 67.8 to 76.9
+     - 9.2
+     - 161.8
+     - 89.4
 
 Each neighbour should give the registers of its own side of the interface
 an insertion delay from its pin, wire included, equal to that pin's lead, so
-that they see the edge with the block's port registers: 129.4, 95.9 and
-77.3 ps at SS, TT and FF for the parser cluster from ``clk_out_north``, and
-131.5, 100.4 and 83.0 ps for the memory fabric from ``clk_out_south``.
+that they see the edge with the block's port registers: 140.6, 103.1 and
+82.4 ps at SS, TT and FF for the parser cluster from ``clk_out_north``, and
+139.3, 107.8 and 89.4 ps for the memory fabric from ``clk_out_south``.
 Whatever the chip's insertion differs from the lead comes out of the port
 budgets, and must stay within a range that the arcs below set at each
 corner. Its least value is the worst hold arc of the block's inputs less the
@@ -282,53 +295,53 @@ time, because that is when the block's outputs first change.
      - hold left at the inputs with the lead as insertion
    * - SS
      - ``clk_out_north``
-     - 57.5
-     - 270.5
-     - 141.1
-     - 71.9
+     - 53.2
+     - 275.3
+     - 134.7
+     - 87.5
    * - SS
      - ``clk_out_south``
-     - 83.2
-     - 231.7
-     - 100.2
-     - 48.4
+     - 67.5
+     - 217.5
+     - 78.2
+     - 71.8
    * - TT
      - ``clk_out_north``
-     - 52.6
-     - 188.6
-     - 92.7
-     - 43.3
+     - 44.1
+     - 194.0
+     - 90.8
+     - 59.0
    * - TT
      - ``clk_out_south``
-     - 67.9
-     - 169.9
-     - 69.5
-     - 32.5
+     - 57.5
+     - 161.8
+     - 54.1
+     - 50.2
    * - FF
      - ``clk_out_north``
-     - 50.8
-     - 142.7
-     - 65.4
-     - 26.6
+     - 42.8
+     - 147.1
+     - 64.7
+     - 39.6
    * - FF
      - ``clk_out_south``
-     - 57.2
-     - 132.9
-     - 49.9
-     - 25.8
+     - 45.4
+     - 129.9
+     - 40.5
+     - 44.1
 
-With the lead as insertion, the hold budgets of 0 ps keep at least 65.4 ps at
-the block's north outputs and 49.9 ps at its south outputs at FF, for the
+With the lead as insertion, the hold budgets of 0 ps keep at least 64.7 ps at
+the block's north outputs and 40.5 ps at its south outputs at FF, for the
 neighbour's own hold time and the spread of its tree. At its inputs the
-block's registers keep the lead less the input hold, 26.6 ps on the north
-side and 25.8 ps on the south side at FF, to which the neighbour's
-clock-to-output adds. The worst south inputs are now bits of ``fill_data``,
-``fill_data[176]`` at 57.2 ps at FF (83.2 ps at SS), with ``fill_data[99]``
-and ``fill_data[133]`` within 0.5 ps of it. ``fill_valid``, the worst in
-release 3.0, needs 34.6 ps at FF. The worst north input is ``hdr_data[10]``
-at 50.8 ps at FF. The south inputs therefore need a neighbour insertion of at
-least about 58 ps at FF less the memory fabric's clock-to-output, and the
-north inputs about 51 ps less the parser cluster's.
+block's registers keep the lead less the input hold, 39.6 ps on the north
+side and 44.1 ps on the south side at FF, to which the neighbour's
+clock-to-output adds. The worst south input is ``fill_valid`` at 45.4 ps at
+FF (67.5 ps at SS), followed by ``recon_ready`` at 42.9 ps, and the worst bits
+of ``fill_data`` need 38.9 ps (``fill_data[249]`` and ``fill_data[254]``).
+The worst north input is ``hdr_data[1]`` at 42.8 ps at FF (53.2 ps at SS).
+The south inputs therefore need a neighbour insertion of at least about 45 ps
+at FF less the memory fabric's clock-to-output, and the north inputs about
+43 ps less the parser cluster's.
 
 The timing models give the same relation per port, as setup and hold arcs of
 each input and clock-to-output arcs of each output against the rising edge at
@@ -345,39 +358,37 @@ interface, in ps against the pin's edge:
      - clock to output, max and min
    * - SS
      - north
-     - 169.8
-     - 57.5
-     - 382.0, 270.5
+     - 189.3
+     - 53.2
+     - 412.1, 275.3
    * - SS
      - south
-     - 138.8
-     - 83.2
-     - 399.6, 231.7
+     - 158.1
+     - 67.5
+     - 401.9, 217.5
    * - TT
      - north
-     - 100.8
-     - 52.6
-     - 259.9, 188.6
+     - 120.4
+     - 44.1
+     - 284.1, 194.0
    * - TT
      - south
-     - 90.9
-     - 67.9
-     - 281.2, 169.9
+     - 96.6
+     - 57.5
+     - 286.0, 161.8
    * - FF
      - north
-     - 68.1
-     - 50.8
-     - 191.7, 142.7
+     - 86.7
+     - 42.8
+     - 212.5, 147.1
    * - FF
      - south
-     - 64.6
-     - 57.2
-     - 215.1, 132.9
+     - 73.7
+     - 45.4
+     - 225.9, 129.9
 
-The worst setup arcs at SS are those of ``coef_data[3]`` on the north side and
-``fetch_ready`` on the south side. ``hdr_valid``, release 3.0's worst north
-input at 313.0 ps, now reaches only the header port's valid flags and
-``hdr_ready``.
+The worst setup arcs at SS are those of ``coef_valid`` on the north side and
+``fill_data[50]`` on the south side, whose path is also sign-off's worst.
 
 Resets
 ------
@@ -434,13 +445,14 @@ Fast grade
 
 The interface specification, section Speed grades, defines the standard
 grade at 1.125 GHz (``PLL_CONFIG`` 0x002D) and the fast grade at 1.25 GHz
-(0x0032). Release 4.0 is signed off at 0.800 ns at SS, so a release 4.0 part
-can be run at 0x0032 or at 0x002D. Every path that meets 0.800 ns also meets
-0.8889 ns, and hold does not depend on the period. Release 3.0 is signed off
-at 0.8889 ns alone, so a release 3.0 part must still be run at 0x002D. In
-sign-off every testbench run is made at 0x0032 (run 035), and the testbench
-runs each of its runs at either configuration with the same cycle figures
-(run 031).
+(0x0032). Release 4.1 is signed off at 0.800 ns at SS, as release 4.0 was,
+so a part of either release can be run at 0x0032 or at 0x002D. Every path
+that meets 0.800 ns also meets 0.8889 ns, and hold does not depend on the
+period. Release 3.0 is signed off at 0.8889 ns alone, so a release 3.0 part
+must still be run at 0x002D. In sign-off every testbench run is made at
+0x0032 (run 038). That the testbench gives the same cycle figures at either
+configuration was shown on release 4.0's RTL and netlist (run 035) and was
+not repeated for release 4.1.
 
 On a part of the fast grade the start-up of Power-up changes in step 3 only:
 
@@ -526,17 +538,19 @@ Scan
 ----
 
 The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
-13,166 scan flops, the 40 spare flops among them, and 4 lockup latches. The
+13,163 scan flops, the 40 spare flops among them, and 2 lockup latches. The
 chains are stitched by placement, and a lockup latch is placed where a chain
 passes between the core and ring clock trees, clocked by the tree of the flop
 before it. In ``scan_mode`` both trees carry ``scan_clk``. ASAP7's scan flop
 has only an inverting output, and repair put inverters on some scan paths, so
 whether a chain shows the complement of what was shifted in is given for each
-chain. The 792 clock gates are on no chain, and ``scan_en`` opens every one of
-them.
+chain. The 862 clock gates are on no chain, and ``scan_en`` opens every one of
+them. The reset and lock registers of ``u_clkrst`` and the ten enables of the
+handshake outputs are on no chain either, and in ``scan_mode`` each handshake
+output shows its register.
 
 The table comes from the scan hand-off file (Scan chains of vdec, section
-Chains) of release 4.0 (run 035), committed as ``handoff/scan_chains.rst``
+Chains) of release 4.1 (run 038), committed as ``handoff/scan_chains.rst``
 with its JSON twin. ``make views`` writes that file with the other views,
 together with each chain's first and last flop, the full flop order and the
 flops that no chain reaches.
@@ -557,27 +571,27 @@ flops that no chain reaches.
      - 6
      - complement
    * - 1
-     - 1,646
-     - ring 1 to 59, core 60 to 1646
+     - 1,645
+     - ring 1 to 99, core 100 to 1645
      - ``scan_lockup_1_0``
      - 0
-     - true
+     - complement
    * - 2
      - 1,646
-     - ring 1 to 69, core 70 to 1646
+     - core 1 to 1552, ring 1553 to 1646
      - ``scan_lockup_2_1``
      - 17
      - true
    * - 3
-     - 1,646
-     - core 1 to 1598, ring 1599 to 1646
-     - ``scan_lockup_3_2``
+     - 1,645
+     - core 1 to 1645
+     - none
      - 0
-     - true
+     - complement
    * - 4
      - 1,645
-     - core 1 to 1625, ring 1626 to 1645
-     - ``scan_lockup_4_3``
+     - core 1 to 1645
+     - none
      - 0
      - complement
    * - 5
@@ -587,11 +601,11 @@ flops that no chain reaches.
      - 0
      - true
    * - 6
-     - 1,646
-     - core 1 to 1646
+     - 1,645
+     - core 1 to 1645
      - none
      - 17
-     - true
+     - complement
    * - 7
      - 1,646
      - core 1 to 1646
@@ -705,34 +719,30 @@ own that reach the south edge beside VDDPLL, for the PLL's return.
      - load
      - limit
      - static drop
-     - static drop, SRAMs at 2.78 mW
    * - VDD
      - 19 M9 straps
      - over the whole block
      - standard cells and 24 SRAMs
      - 2.5%
-     - 2.19%
-     - 2.27%
+     - 2.29%
    * - VSS
      - 19 M9 straps, and 3 over the PLL that reach the south edge
      - over the whole block, and at the center of the south edge beside
        VDDPLL
      - shared by the core and the PLL
      - 2.5%
-     - 2.25%
-     - 2.34%
+     - 2.37%
    * - VDDPLL
      - 3 M9 straps over the PLL, reaching the south edge
      - at the center of the south edge, from its own quiet feed
      - the PLL, 4 mA (2.8 mW at 0.7 V)
      - 2%
      - 0.03%
-     - 0.03%
 
-The drops are those of release 4.0's sign-off (run 035). They are static, at
+The drops are those of release 4.1's sign-off (run 038). They are static, at
 the nominal 0.7 V, with the activity of the bench's workload at 0x0032 and
 every M9 pin held at its supply, so they are the block's own share. The worst
-VDD and VSS drops lie at (343.7, 33.8) and (343.7, 34.0) um, at the cell
+VDD and VSS drops lie at (343.9, 33.8) and (343.9, 34.0) um, at the cell
 ``clock_sram_24``. The chip's drop to those pins adds to them, and the chip
 must keep its own share of each rail's budget to what is left. VDDPLL must
 stay apart from VDD in the chip's grid and be fed from its own quiet points.
@@ -740,15 +750,17 @@ stay apart from VDD in the chip's grid and be fed from its own quiet points.
 Sign-off takes the SRAMs' power as 2.5 mW each at full access, applied in
 place of the power data of the kit's SRAM view, and the PLL's as 2.8 mW. The
 2.5 mW of the interface specification is a figure at 1.125 GHz. With the same
-energy an access, an SRAM draws 2.78 mW at 1.25 GHz, and the last column gives
-the drops with that figure, from ``make sram-scaled-power`` on release 4.0's
-layout (run 035). The kit gives the SRAM a typical timing view only, which the
-sign-off derates by 10% at every corner, so every figure that rests on an
-SRAM's timing or power, both columns of drops included, is an estimate. The
-total power of the workload at 0x0032 was 84.1 mW in sign-off, 62.9 mW of it
-in the macros and 7.2 mW in the clock network, and 90.8 mW with the SRAMs at
-2.78 mW (estimate). The chip should budget the block's power from the second
-figure (Power and drop below).
+energy an access, an SRAM draws 2.78 mW at 1.25 GHz. The kit gives the SRAM a
+typical timing view only, which sign-off derates by 10% at every corner, so
+every figure that rests on an SRAM's timing or power, the drops included, is
+an estimate. The total power of the workload at 0x0032 is 84.4 mW in
+sign-off, 62.9 mW of it in the macros and 7.4 mW in the clock network. At
+2.78 mW the 24 SRAMs draw 6.72 mW more, which gives 91.1 mW, and the chip
+should budget the block's power from that sum. Sign-off's power and drop with
+the SRAMs at 2.78 mW (``make sram-scaled-power``) were run on release 4.0's
+layout (run 035) and not on release 4.1's, so the sum is not the result of a
+run, and release 4.1's drops with that figure are not known (Power and drop
+below).
 
 Keep-outs
 ---------
@@ -764,11 +776,15 @@ Keep-outs
      - the block routes signals on M1 to M7 and its grid on M8 and M9, and
        its abstract obstructs M1 to M8 over the whole outline
    * - the PLL (24 x 36 um at the middle of the south edge) and its 5 um halo
-     - cells, signal wires on M1 to M5, and clock wires on every layer but
-       those of the PLL's own clock pins
-     - the PLL's own keep-out; the block's signal wires cross it on M6 and M7
-       only (256 nets on M6 and 212 on M7 in release 4.0), and its clock
-       wires go round it
+     - cells, signal wires on M1 to M5 but those of the PLL's own pin nets,
+       and clock wires on every layer but those of the PLL's own clock pins
+     - the PLL's own keep-out. Only the PLL's pin nets run on M1 to M5 there,
+       on M5 within the opening at its pins (x from 203.1 to 208.2 um) and the
+       corridor north of it through the halo. The route stage keeps every
+       other net out of the opening, and the PLL wire check fails on any
+       other M1 to M5 signal shape over the PLL and its halo. Other signal
+       wires cross on M6 and M7 only (266 nets on M6 and 216 on M7 in release
+       4.1), and the block's clock wires go round it
    * - the south edge beside the PLL
      - anything that loads VDDPLL or the PLL's VSS straps
      - VDDPLL is the PLL's quiet feed
@@ -780,9 +796,10 @@ Hand-off views
 ``views/``, and ``make handoff`` copies the abstract, the timing models and
 the scan file into ``handoff/``. The sign-off run compares each committed copy
 with the one just built, and passes only if they agree (the timing models
-within 1% or 0.5 ps). The copies in ``handoff/`` are those of release 4.0
-(run 035). Release 3.0's are in ``handoff/`` of commit 8c63a0f, and the views
-of releases 1.0 to 2.1 are rebuilt from their own commits (see the README).
+within 1% or 0.5 ps). The copies in ``handoff/`` are those of release 4.1
+(run 038). Release 4.0's are in ``handoff/`` of commit fe5d6c7 and release
+3.0's in ``handoff/`` of commit 8c63a0f, and the views of releases 1.0 to 2.1
+are rebuilt from their own commits (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -830,7 +847,7 @@ of releases 1.0 to 2.1 are rebuilt from their own commits (see the README).
      - ``rtl/``, ``macros/``
      - the RTL, the PLL's model and the project's model of the SRAM macro
 
-Only the abstract, the timing models and the scan file of release 4.0 are
+Only the abstract, the timing models and the scan file of release 4.1 are
 committed. The netlist, SPEF, DEF and GDS are not, as the project commits no
 netlist or layout data, and ``make views`` rebuilds them from committed files.
 Release 2.1's commit (6675749) differs here, since it keeps compressed copies
@@ -854,7 +871,8 @@ constraints/func.sdc and constraints/common.sdc. In scan shift
    * - ``ref_clk``
      - input
      - the port ``pll_ref_clk``, through the wrapper ``vdec_pll`` and nothing
-       else
+       else. In the layout it passes the buffers ``pll_ref_turn``, at the
+       keep-out's west corner, and ``pll_ref_buffer``, above the PLL's pin
      - ``create_clock -name ref_clk -period 40000 [get_ports pll_ref_clk]``,
        a 40 ns period. No register uses this clock, and the views have no arc
        from ``ref_clk`` to ``clk_out``.
@@ -892,13 +910,17 @@ constraints/func.sdc and constraints/common.sdc. In scan shift
    * - ``lock``
      - output
      - ``u_clkrst``: the two-flop synchronizer ``u_lock_sync`` on
-       ``ring_clk``, the asynchronous set of the lock-loss latch, and the
-       asynchronous set of the core's warm reset synchronizer
+       ``ring_clk``, the asynchronous set of the lock-loss latch, the
+       asynchronous set of the core's warm reset synchronizer, and the
+       release of the cold reset register ``cold_hold``, which waits for the
+       warm synchronizer's second stage and so sees lock settled
      - asynchronous, with no arc in the views
      - ``set_max_delay 1000 -ignore_clock_latency -from $pll_lock`` and
        ``set_false_path -hold -through $pll_lock``
      - "the PLL lock output is asynchronous to every clock and goes only to
-       synchronizers and the lock-loss latch" and "a synchronizer needs no
+       synchronizers, the lock-loss latch and the cold reset register's
+       release, which waits for the warm synchronizer's second stage as well"
+       and "a synchronizer needs no
        hold check on the lock output". The testbench's ``lock_drop`` run drops
        lock for 3 ns and 1 us in mid-traffic and checks the sticky bit, the
        core reset and the streams
@@ -938,7 +960,7 @@ Spare cells
 The block holds 40 spare groups for ECOs in metal alone: 34 on a grid of 2
 rows and 17 columns over the logic band, and 3 in each gap between an SRAM
 cluster and the PLL keep-out. Every register of the block lies within 25 um of
-a group (23.71 um at most over 13,140 registers, run 035). A group stands on
+a group (23.49 um at most over 13,143 registers, run 038). A group stands on
 one row, named ``spare_<g>_<kind>`` with g from 0 to 39:
 
 .. list-table::
@@ -969,8 +991,8 @@ one row, named ``spare_<g>_<kind>`` with g from 0 to 39:
      - SDFHx1_ASAP7_75t_L
      - D on ``spare_<g>_low``, clock on the core clock tree, on a scan chain
 
-The 400 spare cells take 44.9 um2, apart from the design's 68,402 other
-standard cells (run 035). The gates, the tie cell and its net are dont_touch,
+The 400 spare cells take 44.9 um2, apart from the design's 69,237 other
+standard cells (run 038). The gates, the tie cell and its net are dont_touch,
 and the groups are fixed in place. An ECO takes a gate by moving its inputs
 from ``spare_<g>_low`` to the nets it needs and its output to its loads, and
 routes only those nets again. A spare flop is already clocked and on its
@@ -979,95 +1001,108 @@ logic and its QN may drive functional loads besides the next scan input. The
 scan file names each spare flop's chain and position. The metal-only stage in
 ``eco/`` takes a connection list, rewires the listed spares and pins, and
 routes only the nets that the list touches while every other wire stays as it
-was. Run with an empty list on release 4.0's layout, it gives back that
-release's DEF unchanged (run 036), as it did on release 3.0's (run 029).
+was. Run with an empty list on release 4.1's layout, it gives back that
+release's DEF unchanged (run 038), as it did on those of releases 3.0 and 4.0
+(runs 029 and 036).
 
 Release 2.1 took 14 spare cells of groups 3 and 20 for ECO 3. ECO 3 is part of
-the RTL since release 3.0, so every spare of release 4.0 is free: all 40
+the RTL since release 3.0, so every spare of release 4.1 is free: all 40
 groups, and all 360 cells besides the tie cells, among them 40 spare flops.
 
-Changes from release 3.0
+Changes from release 4.0
 ------------------------
 
-Release 4.0 is laid out anew from the RTL frozen at commit 5cde782. It is
-release 3.0's RTL with two changes at the ports, which the design review
-(findings H1 and H2) asked for. The next fetch serial number is held a cycle
-ahead, so ``fetch_ready`` only selects between registers, and the header's
-data registers load whenever their slot is free, so ``hdr_valid`` reaches
-only the header port's valid flags and ``hdr_ready``. No cycle is added, and
-the bench's cycle figures are release 3.0's (``bench_vector_latency`` 19,
-``bench_bidir_vector_latency`` 22, ``bench_mb_cycles`` 29.66 and
-``bench_bidir_mb_cycles`` 58.05, run 035). The pins, the outline, the macro
-places, the power grid, the spare groups and the clock structure are release
-3.0's. The constraints time ``core_clk`` and the bounds of the ring crossings
-at 800 ps, and the tree stage sizes the first repeaters of the two forwarded
-clocks together. Every standard cell has a new place.
+Release 4.1 is laid out anew from the RTL frozen at commit 658577d. It is
+release 4.0's RTL with the handshake outputs gated while the PLL is in reset
+and the cold reset released with the warm reset, and its route keeps the
+PLL's keep-out on M1 to M5. The constraints differ from release 4.0's only in
+their written reasons. The bench's cycle figures are release 4.0's
+(``bench_vector_latency`` 19, ``bench_bidir_vector_latency`` 22,
+``bench_mb_cycles`` 29.66 and ``bench_bidir_mb_cycles`` 58.05, run 038). The
+pins, the outline, the macro places, the power grid, the spare groups and the
+clock structure are release 4.0's, and every standard cell has a new place.
+The tree stage copies the 146 clock gates of synthesis into 862 (ICGx1 68,
+ICGx2 113, ICGx3 317, ICGx4 363 and ICGx5 1), against 792, each driving at
+most 24 registers. The netlist, SPEF, DEF and GDS are new and are built by
+``make views`` alone (Hand-off views).
 
 .. list-table:: What changes for the chip
    :header-rows: 1
 
-   * - view
-     - release 4.0 against release 3.0
-   * - speed grade
-     - signed off at 0.800 ns at SS, so a part runs at ``PLL_CONFIG`` 0x0032
-       or 0x002D, where a release 3.0 part runs at 0x002D alone (Fast grade).
-       The neighbours see the forwarded clocks at 1.25 GHz and must meet
-       their side of the port budgets at 0.800 ns
-   * - pins, outline and abstract
-     - unchanged. ``handoff/vdec.lef`` equals release 3.0's (commit 8c63a0f)
-       byte for byte, and sign-off holds it equal to the abstract cut from
-       release 4.0's layout (run 035)
+   * - item
+     - release 4.1 against release 4.0
+   * - handshake outputs in reset
+     - ``hdr_ready``, ``coef_ready``, ``fill_ready``, ``fetch_valid`` and
+       ``recon_valid`` are low from power-up and go low at once when the PLL
+       enters reset (cold reset or ``PLL_CONTROL`` written 1), so no transfer
+       completes on the first edge after the clock returns. Release 4.0's
+       kept their registers' values while the clock was stopped. After
+       ``rst_n`` falls or lock is lost with the clock running, both releases
+       clear them on the next core clock edge (Resets)
+   * - cold reset release
+     - ``core_cold_reset`` is released on the edge on which ``core_reset``
+       falls, once the PLL has locked, where release 4.0 released it on the
+       third edge of the unlocked PLL. The core leaves reset on the same edge
+       as in release 4.0 (Resets)
+   * - keep-out and the route
+     - only the PLL's own pin nets run on M1 to M5 over the PLL and its halo,
+       on M5 within the opening at its pins, where release 4.0 had 23 other
+       nets on M5 in the opening. 266 signal nets cross the PLL on M6 and 216
+       on M7, against 256 and 212 (Keep-outs)
+   * - reference clock buffer
+     - ``pll_ref_clk`` meets a new buffer, ``pll_ref_turn``, at the PLL
+       keep-out's west corner before the buffer above the PLL's pin, so its
+       port net stays west of the keep-out. The pin's capacitance falls from
+       31.0 to 27.2 fF at SS
    * - timing models
      - every arc is new, and most move by tens of ps (Timing models below).
        The worst arc of each interface is in Port timing
    * - forwarded clocks
-     - the leads fall by 5.6 to 15.2 ps and the spreads by at most 0.3 ps
+     - the leads rise by 5.0 to 11.2 ps and the spreads by 0.4 to 1.2 ps
        (Forwarded clocks below)
    * - scan chains
-     - new order and lengths, 13,166 flops against 13,155, and again 4
-       lockup latches. Chains 0 and 4 now show the complement at
-       ``scan_out``, where chains 2, 5 and 7 did. Chip scan patterns must take
-       release 4.0's scan file
-   * - netlist, SPEF, GDS
-     - new, and built by ``make views`` alone (Hand-off views)
-   * - clock gates
-     - 792 gates, ICGx1 60, ICGx2 61, ICGx3 254, ICGx4 414 and ICGx5 3,
-       against 846. Each drives at most 24 registers
+     - new order and lengths, 13,163 flops against 13,166, and 2 lockup
+       latches against 4. Chains 0, 1, 3, 4 and 6 show the complement at
+       ``scan_out``, where chains 0 and 4 did. Chip scan patterns must take
+       release 4.1's scan file
    * - power and drop
-     - 0.98 mW more power in the workload at 0x0032 than release 3.0's at
-       0x002D, with the SRAMs at 2.5 mW, and 90.80 mW with the SRAMs at
-       2.78 mW (estimate). The drops on VDD and VSS rise by about 0.14
-       points (Power and drop below)
+     - 84.36 mW in the workload at 0x0032 with the SRAMs at 2.5 mW, 0.28 mW
+       more than release 4.0, 0.19 mW of it in the clock network. The drops
+       on VDD and VSS rise by 0.10 and 0.12 points, to 2.29% and 2.37%. The
+       estimate with the SRAMs at 2.78 mW was not repeated (Power and drop
+       below)
    * - sign-off timing
-     - setup at SS +27.6 ps at 0.800 ns against +34.4 ps at 0.8889 ns, and
-       hold at FF, the worst of both modes, +7.2 ps against +9.3 ps, above
-       the 6 ps that the project keeps for flat chip timing (run 035 and
-       run 029)
+     - setup at SS +19.1 ps against +27.6 ps, and hold at FF, the worst of
+       both modes, +11.0 ps against +7.2 ps, above the 6 ps that the project
+       keeps for flat chip timing (run 038 and run 035)
    * - spare cells
      - unchanged, all 360 free (Spare cells)
+   * - pins, outline and abstract
+     - unchanged. ``handoff/vdec.lef`` equals release 4.0's (commit fe5d6c7)
+       and release 3.0's (commit 8c63a0f) byte for byte, and sign-off holds
+       it equal to the abstract cut from release 4.1's layout (run 038)
 
-An integrator of release 2.1 takes up release 3.0's changes as well: the
-clock gates on ICG masters in place of DC masters, ECO 3's function
-(``SET_WRITE_CONFLICT``) in the RTL, so that every spare cell is free, and new
-timing models and scan chains. The abstract has not changed since release 2.1
-(``handoff/vdec_eco3/vdec.lef`` of commit 6675749). Release 3.0's own
-integration notes (commit 8c63a0f, section Changes from release 2.1) give
-those changes in full.
+An integrator of release 3.0 takes up release 4.0's changes as well: the fast
+grade at 0.800 ns, the two port groups changed to meet it, new timing models,
+forwarded clock leads and scan chains, and the power at 0x0032. Release 4.0's
+own integration notes (commit fe5d6c7, section Changes from release 3.0) give
+those changes in full, and point on to release 3.0's for an integrator of
+release 2.1.
 
 Timing models
 ~~~~~~~~~~~~~
 
-Each arc of release 4.0's timing models was compared with the same arc of
-release 3.0's (``handoff/vdec_ss.lib`` and its TT and FF twins of commit
-8c63a0f) by ``scripts/liberty_compare.py OLD NEW``. The script takes each
+Each arc of release 4.1's timing models was compared with the same arc of
+release 4.0's (``handoff/vdec_ss.lib`` and its TT and FF twins of commit
+fe5d6c7) by ``scripts/liberty_compare.py OLD NEW``. The script takes each
 pair of tables over the index range that both cover, interpolating where
 their indices differ, and reports the least and greatest change of every kind
 of arc in each port group. The north and south arcs are single values at zero
 input transition and the constraints' 5 fF load, and the ring's are tables.
-The table gives the changes in ps, release 4.0 less release 3.0. The early
+The table gives the changes in ps, release 4.1 less release 4.0. The early
 clock-to-output arcs are those that the models give with an ``sdf_cond``.
 
-.. list-table:: Changes of the timing arcs, release 4.0 less release 3.0 (ps)
+.. list-table:: Changes of the timing arcs, release 4.1 less release 4.0 (ps)
    :header-rows: 1
 
    * - corner
@@ -1078,279 +1113,285 @@ clock-to-output arcs are those that the models give with an ``sdf_cond``.
      - clock to output, early
    * - SS
      - north
-     - -165.2 to +46.4
-     - -52.7 to +81.9
-     - -31.5 to +22.2
-     - -23.3 to +18.6
+     - -47.8 to +80.5
+     - -69.1 to +34.0
+     - +21.4 to +38.2
+     - +4.8 to +19.0
    * - SS
      - south
-     - -98.6 to +27.0
-     - -30.4 to +91.9
-     - -110.8 to +32.5
-     - -99.3 to +29.8
+     - -5.0 to +101.4
+     - -93.0 to +56.6
+     - -79.7 to +59.3
+     - -74.5 to +53.0
    * - SS
      - ring
-     - -188.7 to +56.3
-     - -53.3 to +108.7
-     - -126.4 to +40.2
-     - -125.0 to +42.0
+     - -62.9 to +86.7
+     - -20.1 to +56.4
+     - -35.5 to +43.5
+     - -32.5 to +48.3
    * - TT
      - north
-     - -117.8 to +28.2
-     - -36.0 to +48.8
-     - -21.8 to +14.6
-     - -16.1 to +11.8
+     - -30.7 to +50.6
+     - -44.1 to +14.6
+     - +18.1 to +26.4
+     - +5.3 to +15.6
    * - TT
      - south
-     - -60.4 to +15.2
-     - -17.5 to +55.2
-     - -77.1 to +22.3
-     - -67.7 to +20.6
+     - -5.0 to +61.6
+     - -55.7 to +38.6
+     - -50.6 to +40.6
+     - -45.3 to +36.1
    * - TT
      - ring
-     - -125.3 to +36.6
-     - -33.8 to +70.2
-     - -91.7 to +16.4
-     - -90.2 to +18.1
+     - -38.1 to +55.0
+     - -16.3 to +34.8
+     - -18.7 to +25.2
+     - -17.9 to +28.5
    * - FF
      - north
-     - -90.6 to +21.1
-     - -26.1 to +33.8
-     - -16.2 to +10.7
-     - -12.3 to +8.5
+     - -25.4 to +37.2
+     - -32.7 to +11.7
+     - +14.5 to +20.8
+     - +4.4 to +13.4
    * - FF
      - south
-     - -37.1 to +8.9
-     - -22.1 to +33.0
-     - -68.4 to +18.0
-     - -59.7 to +16.7
+     - -5.1 to +39.3
+     - -34.9 to +10.8
+     - -36.2 to +30.4
+     - -31.8 to +27.1
    * - FF
      - ring
-     - -90.0 to +30.0
-     - -26.0 to +46.2
-     - -71.8 to +4.8
-     - -70.1 to +6.2
+     - -28.2 to +37.2
+     - -9.1 to +24.3
+     - -13.0 to +15.3
+     - -12.6 to +17.2
 
-The greatest moves at SS are the setup and hold arcs of ``hdr_valid``
-(-165.2 and -52.7 ps), which no longer reach the header's data registers, the
-hold arcs of ``coef_data[32]`` (+81.9 ps) and ``fill_data[109]`` (+91.9 ps),
-and the clock-to-output arcs of ``recon_data[30]`` (-110.8 ps). The ring ports
-move most, down to -188.7 ps for the setup arc of ``ring_rst_n`` and up to
-+108.7 ps for the hold arc of ``ring_in_data[7]``, against the ring clock's
-10 ns and its 4 ns budgets. The scan outputs that a ring register drives carry
-clock-to-output arcs against ``ring_clk`` that move by -64.5 to -41.5 ps at
-SS. Chains 1 and 2 now end on core flops, so ``scan_out[1]`` and
-``scan_out[2]`` have lost their arcs, and only ``scan_out[3]`` and
-``scan_out[4]`` keep them. ``scan_out[3]`` now carries ``same_signal`` as the
-complement of ``ring_out_frame``, which its last flop drives, and
-``scan_out[2]`` carries none.
+The greatest moves at SS are those of ``fill_data[97]``, whose setup arc rises
+by 101.4 ps and whose hold arc falls by 93.0 ps, the setup and hold arcs of
+``coef_data[32]`` (+80.5 and -69.1 ps), and the clock-to-output arcs of
+``fetch_data[0]`` (-79.7 ps) and ``fetch_data[12]`` (+59.3 ps). Every
+clock-to-output arc of the north outputs rises. The ring ports move from
+-62.9 ps, for the setup arc of ``ring_in_frame``, to +86.7 ps, for that of
+``ring_rst_n``, against the ring clock's 10 ns and its 4 ns budgets. Chain 2
+now ends on a ring flop and chains 3 and 4 on core flops, so ``scan_out[2]``
+carries clock-to-output arcs against ``ring_clk`` and ``scan_out[3]`` and
+``scan_out[4]`` have lost theirs. ``scan_out[2]`` carries ``same_signal`` as
+the complement of ``ring_out_data[3]``, which its last flop drives, and
+``scan_out[3]`` carries none. ``fetch_data[12]`` to ``fetch_data[14]`` now
+carry ``same_signal`` equal to ``fetch_data[15]``, and ``fetch_data[29]`` and
+``fetch_data[30]`` equal to ``fetch_data[31]``.
 
-The pin ``ring_clk`` keeps its own arcs. At SS its minimum period falls by
-259.6 ps to 850.5 ps, its clock tree path by 17.7 to 21.5 ps, and its pulse
-width by 1.6 to 4.8 ps. The output transitions change by -174.5 to +64.9 ps
-at SS. Every input's pin capacitance is within 0.7 fF of release 3.0's,
-except ``scan_en`` (7.1 to 1.9 fF) and ``scan_mode`` (1.3 to 7.1 fF). On the
-outputs, 27 south outputs show a pin capacitance over 10 fF, up to 22.8 fF at
-``fetch_data[6]``, against 58 outputs and 28.4 fF at most in release 3.0, and
-85 outputs allow 92.16 fF of load against 81. The cell's area attribute rises
-from 17,894.8 to 17,993.2 um2. No arc of release 3.0 is missing from release
-4.0 but those of ``scan_out[1]`` and ``scan_out[2]``, and none is new.
+The pin ``ring_clk`` keeps its own arcs. At SS its minimum period rises by
+1.6 ps to 852.1 ps, its clock tree path by 12.0 to 17.0 ps, and its pulse
+width moves by -1.8 to +3.6 ps. The output transitions change by -101.4 to
++103.1 ps at SS. Every input's pin capacitance at SS is within 0.7 fF of
+release 4.0's, except ``pll_ref_clk`` (31.0 to 27.2 fF), ``scan_en`` (1.9 to
+8.2 fF), ``scan_mode`` (7.1 to 4.5 fF) and ``scan_clk`` (1.1 to 2.3 fF). On
+the outputs, 9 south outputs show a pin capacitance over 10 fF, up to
+18.3 fF at ``recon_data[60]``, against 27 outputs and 22.8 fF at most in
+release 4.0. 73 outputs allow 92.16 fF of load against 85, and
+``clk_out_north`` now allows 184.32 fF. The cell's area attribute rises from
+17,993.2 to 18,055.9 um2. No arc of release 4.0 is missing from release 4.1
+but those of ``scan_out[3]`` and ``scan_out[4]``, and none is new but those of
+``scan_out[2]``.
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
 The forwarded clocks' attributes are new figures of the same kind, on the
-same pins. Release 3.0's leads and spreads are those of its timing models and
-lead check (run 029), and release 4.0's those of its timing models and lead
-check (run 035). The pins' capacitance moves by at most 0.2 fF
-(``clk_out_south``, 0.46 to 0.26 fF).
+same pins. Release 4.0's leads and spreads are those of its timing models and
+lead check (run 035), and release 4.1's those of its timing models and lead
+check (run 038). The pins' capacitance rises by at most 0.3 fF
+(``clk_out_south``, 0.26 to 0.54 fF).
 
 .. list-table:: Forwarded clocks (ps)
    :header-rows: 1
 
    * - corner
      - pin
-     - lead, release 3.0
      - lead, release 4.0
-     - spread, release 3.0
+     - lead, release 4.1
      - spread, release 4.0
+     - spread, release 4.1
    * - SS
      - ``clk_out_north``
-     - 144.6
      - 129.4
-     - 16.8
+     - 140.6
      - 16.6
+     - 17.3
    * - SS
      - ``clk_out_south``
-     - 139.8
      - 131.5
-     - 17.3
+     - 139.3
      - 17.0
+     - 18.2
    * - TT
      - ``clk_out_north``
-     - 107.5
      - 95.9
-     - 12.4
+     - 103.1
      - 12.3
+     - 12.9
    * - TT
      - ``clk_out_south``
-     - 107.1
      - 100.4
-     - 11.9
+     - 107.8
      - 11.8
+     - 12.5
    * - FF
      - ``clk_out_north``
-     - 86.5
      - 77.3
-     - 9.8
+     - 82.4
      - 9.7
+     - 10.1
    * - FF
      - ``clk_out_south``
-     - 88.6
      - 83.0
-     - 8.8
+     - 89.4
      - 8.7
+     - 9.2
 
-The pins' latencies are 1.3 to 2.5 ps shorter than in release 3.0, and the
-mean arrival at the port registers falls by 10.6 to 16.9 ps at SS, so each
-lead falls by about as much as the arrival at its port registers. The
-south pin now leads more at every corner, by 2.1 ps at SS, 4.4 ps at TT and
-5.6 ps at FF, where the north pin led by 4.8 ps at SS in release 3.0. Each
-neighbour's insertion should follow its pin's new lead. The range of
-insertion that each neighbour may use moves with the arcs. At FF the worst
-north input hold rises from 37.4 to 50.8 ps, so the parser cluster's least
-insertion rises by about 13.4 ps, and the north outputs first change 142.7 ps
-after the pin's edge against 134.7 ps, so its greatest insertion rises by
-about 8 ps. On the south side the worst input hold rises from 56.7 to 57.2 ps
-and the first output change falls from 144.8 to 132.9 ps, so the memory
-fabric's greatest insertion falls by about 11.9 ps.
+The pins' latencies are 1.9 to 11.7 ps longer than in release 4.0, the south
+pin's most, and the mean arrival at the port registers rises by more, 15.2 ps
+on the north side and 18.8 ps on the south side at SS, so every lead rises.
+The south pin leads by 4.6 ps at TT and 7.1 ps at FF, and at SS the north pin
+leads by 1.3 ps. Each neighbour's insertion should follow its pin's new lead.
+The range of insertion that each neighbour may use moves with the arcs. At FF
+the worst north input hold falls from 50.8 to 42.8 ps, so the parser
+cluster's least insertion falls by about 8.0 ps, and the north outputs first
+change 147.1 ps after the pin's edge against 142.7 ps, so its greatest
+insertion rises by about 4.4 ps. On the south side the worst input hold falls
+from 57.2 to 45.4 ps and the first output change from 132.9 to 129.9 ps, so
+the memory fabric's least insertion falls by about 11.8 ps and its greatest by
+about 3.0 ps.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
-Release 3.0's figures are its sign-off run (run 029), with the workload at
-0x002D, and release 4.0's are its sign-off run (run 035), with the workload
-at 0x0032. Both take the workload ``test=workload`` at TT, in mode ``func``,
-on the parasitics that sign-off extracts from the final layout, with each
-SRAM at the interface specification's 2.5 mW. The last column is an estimate
-with each SRAM at 2.78 mW, the same energy an access at 1.25 GHz, from ``make
-sram-scaled-power`` on release 4.0's layout (run 035). That run takes only
-sign-off's power and drop checks, with the macro power changed, so every
-figure but the macros' equals sign-off's. The SRAMs' power is a figure given
-to sign-off, not one of a characterized view, so the totals and drops of every
-column are estimates (section Power).
+Release 4.0's figures are its sign-off run (run 035) and release 4.1's its
+sign-off run (run 038), both with the workload ``test=workload`` at 0x0032,
+at TT, in mode ``func``, on the parasitics that sign-off extracts from the
+final layout, with each SRAM at the interface specification's 2.5 mW. The
+last column is release 4.0's estimate with each SRAM at 2.78 mW, the same
+energy an access at 1.25 GHz, from ``make sram-scaled-power`` on release
+4.0's layout (run 035). That run takes only sign-off's power and drop checks,
+with the macro power changed, so every figure but the macros' equals
+sign-off's. It was not run for release 4.1. The SRAMs' power is a figure
+given to sign-off, not one of a characterized view, so the totals and drops
+of every column are estimates (section Power).
 
 .. list-table:: Sign-off's power (mW)
    :header-rows: 1
 
    * - figure
-     - release 3.0
      - release 4.0
+     - release 4.1
      - goal
      - release 4.0, SRAMs at 2.78 mW (estimate)
    * - ``power_mw``
-     - 83.10
      - 84.08
+     - 84.36
      - at most 87.0
      - 90.80
    * - ``clock_power_mw``
-     - 6.98
      - 7.17
+     - 7.36
      - at most 8.2
      - 7.17
    * - ``sequential_power_mw``
-     - 7.95
      - 8.43
-     - 
+     - 8.45
+     -
      - 8.43
    * - ``combinational_power_mw``
-     - 5.30
      - 5.60
-     - 
+     - 5.68
+     -
      - 5.60
    * - ``macro_power_mw`` (24 SRAMs, the PLL at 2.8)
-     - 62.87
      - 62.88
-     - 
+     - 62.87
+     -
      - 69.60
 
-The goals are those of release 4.0, at the workload at 0x0032. Release 3.0
-was held to at most 11.4 mW of clock power and 87.0 mW in all. Sign-off meets
-both goals with the SRAMs at 2.5 mW. With the SRAMs at 2.78 mW the block
-draws 90.80 mW, 3.8 mW over the power goal, which the goal does not judge
-because sign-off keeps the specification's figure.
+The goals are the same for both releases, at the workload at 0x0032, and
+sign-off meets both with the SRAMs at 2.5 mW. Release 4.1 draws 0.28 mW more
+than release 4.0, 0.19 mW of it in the clock network. With the SRAMs at
+2.78 mW release 4.0 drew 90.80 mW, 3.8 mW over the power goal, which the goal
+does not judge because sign-off keeps the specification's figure.
 
-.. list-table:: Static drop, sign-off's ``ir`` check (run 029 for release 3.0, run 035 for release 4.0)
+.. list-table:: Static drop, sign-off's ``ir`` check (run 035 for release 4.0, run 038 for release 4.1)
    :header-rows: 1
 
    * - net
-     - release 3.0
      - release 4.0
+     - release 4.1
      - release 4.0, SRAMs at 2.78 mW (estimate)
      - limit
    * - VDD
-     - 2.04%
      - 2.19% (15.3 mV)
+     - 2.29% (16.0 mV)
      - 2.27% (15.9 mV)
      - 2.5%
    * - VSS
-     - 2.11%
      - 2.25% (15.8 mV)
+     - 2.37% (16.6 mV)
      - 2.34% (16.4 mV)
      - 2.5%
    * - VDDPLL
-     - 0.03%
+     - 0.03% (0.241 mV)
      - 0.03% (0.241 mV)
      - 0.03% (0.241 mV)
      - 2%
 
-Sign-off's ``ir_drop_pct`` is the worst of the three, 2.25% (15.8 mV on
-VSS), and 2.34% (16.4 mV on VSS) with the SRAMs at 2.78 mW. Both leave VSS
-0.16 to 0.25 points under its limit for the chip's own share.
+Sign-off's ``ir_drop_pct`` is the worst of the three, 2.37% (16.6 mV on VSS)
+in release 4.1 against 2.25% in release 4.0, which leaves VSS 0.13 points
+under its limit for the chip's own share. Release 4.1's drops with the SRAMs
+at 2.5 mW already exceed release 4.0's estimate at 2.78 mW, and release 4.1's
+drops at 2.78 mW were not run.
 
 Sign-off's clock figures
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's ``clock_skew_ns`` and ``clock_latency_ns`` are the largest
 spread and the largest mean arrival over every clock, mode and corner. In
-release 4.0, as in release 3.0, both come from ``scan_clk`` in the ``shift``
+release 4.1, as in release 4.0, both come from ``scan_clk`` in the ``shift``
 mode at SS, which reaches the ring node's registers through the ring clock's
 tree and the core's through the core clock's tree. Its earliest sink is a ring
-register (``ring_data_in[1]``, 334.8 ps). The core clock in ``func`` mode is
-the one that the chip times. Its spread at SS rises from 36.7 to 46.4 ps.
-Over its 620 port registers alone the spread is 16.8 ps at SS, against the
-40 ps that sign-off allows them. The ring clock's spread rises from 6.5 to
-16.3 ps, because the lockup latches of chains 1 and 2 (260.8 and 260.9 ps) now
-sit on its tree. Its 200 registers lie within 3.1 ps.
+register (``ring_data_in[2]``, 345.3 ps). The core clock in ``func`` mode is
+the one that the chip times. Its spread at SS falls from 46.4 to 41.0 ps.
+Over its 630 port registers alone the spread is 15.0 ps at SS, against the
+40 ps that sign-off allows them. The ring clock's spread falls from 16.3 to
+15.2 ps. Only the lockup latch of chain 1 (274.5 ps) sits on its tree, and
+its 197 registers lie within 3.1 ps.
 
-.. list-table:: Clock arrival at the register clock pins, from sign-off's timing (run 029 for release 3.0, run 035 for release 4.0)
+.. list-table:: Clock arrival at the register clock pins, from sign-off's timing (run 035 for release 4.0, run 038 for release 4.1)
    :header-rows: 1
 
    * - clock, mode, corner
      - sinks
-     - mean arrival, release 4.0
-     - spread, release 4.0 (earliest to latest)
-     - mean and spread, release 3.0
+     - mean arrival, release 4.1
+     - spread, release 4.1 (earliest to latest)
+     - mean and spread, release 4.0
    * - ``scan_clk``, ``shift``, SS
-     - 13,180
-     - 397.9 ps (``clock_latency_ns``)
-     - 90.7 ps (``clock_skew_ns``), 334.8 to 425.5 ps
-     - 433.1 ps, 117.6 ps
+     - 13,183
+     - 408.8 ps (``clock_latency_ns``)
+     - 88.0 ps (``clock_skew_ns``), 345.3 to 433.3 ps
+     - 397.9 ps, 90.7 ps
    * - ``core_clk``, ``func``, SS
-     - 12,978
-     - 259.9 ps
-     - 46.4 ps, 240.1 to 286.5 ps
-     - 266.9 ps, 36.7 ps
+     - 12,985
+     - 272.4 ps
+     - 41.0 ps, 254.9 to 295.9 ps
+     - 259.9 ps, 46.4 ps
    * - ``ring_clk``, ``func``, SS
-     - 202
-     - 246.5 ps
-     - 16.3 ps, 244.6 to 260.9 ps
-     - 274.5 ps, 6.5 ps
+     - 198
+     - 260.5 ps
+     - 15.2 ps, 259.3 to 274.5 ps
+     - 246.5 ps, 16.3 ps
 
-The core clock's mean at SS, 259.9 ps, is sign-off's
-``clock_arrival_core_clk_func_SS_ns``. The lead check's mean of 257.1 ps in
-Port timing is taken over 13,002 registers at the middle of their early and
-late arrivals, so the two differ by about 3 ps.
+The core clock's mean at SS, 272.4 ps, is sign-off's
+``clock_arrival_core_clk_func_SS_ns``. The lead check's mean of 270.5 ps in
+Port timing is taken over 13,009 registers at the middle of their early and
+late arrivals, so the two differ by about 2 ps.
 
 What the chip must hold
 -----------------------
@@ -1358,8 +1399,8 @@ What the chip must hold
 * ``pll_ref_clk`` at 25 MHz and ``ring_clk`` at 100 MHz run from power-up,
   because the PLL is programmed over the ring before the core clock exists.
 * ``PLL_CONFIG`` holds 0x002D or 0x0032 while the PLL runs, the two
-  configurations that release 4.0 is signed off for. A release 3.0 part runs
-  at 0x002D alone.
+  configurations that release 4.1 is signed off for, as release 4.0 was. A
+  release 3.0 part runs at 0x002D alone.
 * ``PLL_CONFIG`` is written only while ``PLL_CONTROL`` is 1. The block refuses
   other writes and sets ``CONFIG_REFUSED``, and its configuration pins change
   only while the PLL's reset has been held for a ring cycle.
@@ -1383,26 +1424,24 @@ Not checked
    * - item
      - reason
    * - the block's timing models against flat timing of the chip
-     - there is no chip netlist yet. Release 4.0's models were read in a
-       small top in two timers (``make views-model-check``, run 036), which
+     - there is no chip netlist yet. Release 4.1's models were read in a
+       small top in two timers (``make views-model-check``, run 038), which
        shows that their arcs are used, not that they equal flat timing
    * - hold inside the block in flat chip timing
-     - not run. The block's own hold margin at FF by sign-off is 10.7 ps in
-       ``func`` and 7.2 ps in ``shift`` (``hdr_data[44]``, run 035), and flat
-       timing can read a few ps less than the block alone. The 6 ps that the
-       project keeps for it leaves 1.2 ps in ``shift``
+     - not run. The block's own hold margin at FF by sign-off is 11.0 ps in
+       both ``func`` and ``shift``, on a path into an SRAM's write data pin,
+       which is an estimate (run 038). Flat timing can read a few ps less than
+       the block alone, and the 6 ps that the project keeps for it leaves
+       5.0 ps
    * - the neighbours' insertion range at both of its ends
      - the models were read in the small top with the forwarded clocks as
        the block gives them, not with a neighbour's tree at the least and
        greatest insertion of the Port timing section
    * - coupling of the signal nets that cross the PLL on M6 and M7
-     - no clock wire crosses the PLL in release 4.0, but 256 signal nets on
-       M6 and 212 on M7 do, above its M1 to M5 blockage (run 035). The PLL
-       check also counts 20 nets with M5 over the PLL's outline, as in
-       release 3.0, where 18 of them were the nets on its own signal pins and
-       the other two landed a via at its edge with at most 0.16 um of M5.
-       Release 4.0's 20 were not sorted in this way. The PLL has no model of
-       its sensitivity to such wires
+     - no clock wire crosses the PLL in release 4.1 outside the opening at
+       its pins, but 266 signal nets on M6 and 216 on M7 do, above its M1 to
+       M5 keep-out (run 038). The PLL has no model of its sensitivity to such
+       wires
    * - SRAM timing and power
      - the kit's SRAM has a typical view only, derated by 10%, and no layout,
        so every figure that rests on it is an estimate and the GDS holds
@@ -1423,14 +1462,21 @@ Not checked
        Sign-off's activity comes from a simulation without cell delays, so
        its power leaves glitches out
    * - mutants of the flag logic of ``SET_WRITE_CONFLICT``
-     - none of the mutants that sign-off drew in run 029 fell in the flag's
-       logic. In their place, six variants of the flag are faults of the
-       sign-off configuration, each a patch of the RTL that the bench must
-       fail: set a cycle early and a cycle late, judged against the other
-       set's count, kept over a reset, cleared by bit 0, and cleared by any
-       write with bit 1 high. Sign-off's faults check catches all six, in the
-       ``config_sets`` and ``warm_reset`` runs at 0x0032 (run 035). Other changes to the flag's
-       logic are covered only as far as these runs reach
+     - none of the mutants that sign-off drew in runs 029 and 038 fell in
+       the flag's logic. In their place, six variants of the flag are faults
+       of the sign-off configuration, each a patch of the RTL that the bench
+       must fail: set a cycle early and a cycle late, judged against the
+       other set's count, kept over a reset, cleared by bit 0, and cleared by
+       any write with bit 1 high. Sign-off's faults check catches all six,
+       in the ``config_sets`` and ``warm_reset`` runs at 0x0032 (run 038).
+       Other changes to the flag's logic are covered only as far as these runs
+       reach
+   * - the set term of the handshake outputs' enables
+     - sign-off's mutants caught 29 of 30, and the survivor (run 038) sets
+       ``ring_live`` of ``fill_ready``'s gate on every core clock edge, not
+       only in reset. The two differ only if ``ring_rst_n`` rose with the
+       core out of reset, and a ring reset holds the PLL in reset, so no
+       bench run tells them apart
    * - a write in the first core cycle after ``PLL_CONTROL`` and cold resets
      - the ring node refuses a core access until it sees the core out of
        reset, so the bench tests the earliest write that the node serves
@@ -1440,11 +1486,11 @@ Not checked
      - sign-off's routing check holds nets of a non-default rule to the LEF's
        spacing, not to the rule's. The trunk's double spacing on M6 and M7
        rests on the router, which wrote none of the trunk's wire as TAPER in
-       release 4.0's routing
+       release 4.1's routing
    * - design rules over the whole block
      - sign-off's DRC deck ran on 76 of the die's 378 windows, and its
-       37,346 markers in 16 rules that stock blocks break too were not
-       judged. The SRAMs and the PLL are black boxes of their LEF pins
+       37,879 markers in 15 rules that stock blocks break too were not
+       judged (run 038). The SRAMs and the PLL are black boxes of their LEF pins
    * - devices in LVS
      - the kit has no LVS deck for ASAP7. Sign-off traced the GDS's metal
        and vias to the cells' pins, without extracting any device

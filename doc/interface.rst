@@ -117,8 +117,9 @@ Ports
 
 Every valid/ready interface transfers a beat in a cycle in which both valid and
 ready are high. A sender must hold valid and data stable until the transfer.
-Every input is registered at the boundary. Every output, ready included, comes
-straight from a register. ``hdr_ready``, ``coef_ready`` and ``fill_ready`` may
+Every input is registered at the boundary. Every output comes straight from a
+register, but the five handshake outputs pass one gate after theirs, which
+holds them low while the PLL is in reset (Resets and modes). ``hdr_ready``, ``coef_ready`` and ``fill_ready`` may
 be low in any cycle, and the sender must not make valid wait on ready.
 
 The core clock is made by the block's own PLL. ``clk_out_north`` and

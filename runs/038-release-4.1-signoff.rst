@@ -34,6 +34,15 @@ Sign-off runs the RTL from zeros and the netlists, which hold no assertions,
 from all four starts. The unit bench passes three random starts and the
 four-state run.
 
+The fifth layout, from synthesis of this RTL::
+
+    route: 1 gcell edges over capacity on the repaired global routes
+    route: 19 other nets took the opening at the PLL's pins: _010463_, _011839_, ...
+    route: 19 nets routed again outside the PLL keep-out in 2 s
+    route: 0 router violations, 0 antenna violations, 0 wiring faults
+    route: extracted, slow corner: WNS 19.3 ps, TNS 0.0 ps, hold 36.2 ps
+    route: extracted, fast corner: WNS 157.2 ps, TNS 0.0 ps, hold 12.3 ps
+
 Result
 ------
 
@@ -109,6 +118,17 @@ Every project check passed, and every must-fail case was refused::
 The bench's cycle figures are release 4.0's: ``bench_mb_cycles`` 29.66,
 ``bench_bidir_mb_cycles`` 58.05, ``bench_vector_latency`` 19 and
 ``bench_bidir_vector_latency`` 22.
+
+Sign-off's mutants caught 29 of the 30 drawn over all modules and passed
+the bar. The survivor holds the set term of ``ring_live`` in
+``fill_ready``'s gate at 1, so the enable is set on every core edge, not
+only in reset. The two differ only on a core edge with the core out of reset
+after ``ring_rst_n`` has cleared the enable, and a ring reset holds the PLL
+in reset until software releases it, after which the core is in reset until
+three edges after lock. So no sequence that the interface allows tells them
+apart, and no bench run was added for it. Sign-off's proof, from a start of
+zeros with the PLL cut out, does find a difference, so the survivor stays
+listed (integration notes, section Not checked).
 
 The clock skew of the project's check is 79 ps against its bar of 80 ps,
 1 ps of margin where release 4.0 had 13. Sign-off's own ``clock_skew_ns``,

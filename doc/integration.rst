@@ -17,11 +17,12 @@ valid output of the core domain (``hdr_ready``, ``coef_ready``,
 ``fill_ready``, ``fetch_valid``, ``recon_valid``) is its register gated by
 two enables, which ``ring_rst_n`` and the PLL's hold from the ring clear at
 once and the first core clock edge in reset sets. The outputs are therefore
-low from power-up and go low at once when the PLL enters reset. The core's
-cold reset is one register, set by ``ring_rst_n`` and released on the edge
-on which the core's warm reset ends. The route keeps every net but the PLL's
-own pin nets out of the opening in the PLL's blockage at its pins, and the
-reference clock passes a buffer at the PLL keep-out's west corner.
+low from power-up and go low at once when ``ring_rst_n`` or ``PLL_CONTROL``
+puts the PLL in reset. The core's cold reset is one register, set by
+``ring_rst_n`` and released on the edge on which the core's warm reset ends.
+The route keeps every net but the PLL's own pin nets out of the opening in
+the PLL's blockage at its pins, and the reference clock passes a buffer at
+the PLL keep-out's west corner.
 
 The outline, pins, macro places, power grid, spare groups and clock
 structure are release 4.0's, and the abstract is release 4.0's byte for
@@ -96,8 +97,9 @@ that every input is driven as strongly as by a BUFx4_ASAP7_75t_R and that every
 output sees at most 5 fF. Every data and handshake input goes to a register
 beside its pin, and every output comes straight from a register but the
 five handshake outputs, which pass one gate after their registers, with
-enables that fall only as the PLL enters reset and rise on the first core
-clock edge in reset.
+enables that fall only as ``ring_rst_n`` or ``PLL_CONTROL`` puts the PLL in
+reset and rise on the first core clock edge in reset. In ``scan_mode`` the
+gates pass the registers.
 
 Clocks
 ------
@@ -413,10 +415,13 @@ Both resets may be asserted at any time. The core domain leaves reset on the
 third core clock edge after ``rst_n`` is high, the PLL is out of reset and
 lock is high, and the readies rise on the fourth. While the core is in reset
 every valid and ready output of the core domain is low. They are low from
-power-up and go low at once when the PLL enters reset. After ``rst_n`` falls
-or lock is lost with the clock running they go low on the next core clock
-edge, and a transfer on that edge completes at the port (interface
-specification, section Resets and modes).
+power-up and go low at once when ``ring_rst_n`` or ``PLL_CONTROL`` puts the
+PLL in reset. After ``rst_n`` falls or lock is lost with the clock running
+they go low on the next core clock edge, and a transfer on that edge
+completes at the port (interface specification, section Resets and modes).
+In ``scan_mode`` the five handshake outputs show their registers, so from the
+rise of ``scan_mode`` until the first ``scan_clk`` edge they hold the values
+at which the clock stopped.
 
 Power-up
 ~~~~~~~~

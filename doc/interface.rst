@@ -119,8 +119,9 @@ Every valid/ready interface transfers a beat in a cycle in which both valid and
 ready are high. A sender must hold valid and data stable until the transfer.
 Every input is registered at the boundary. Every output comes straight from a
 register, but the five handshake outputs pass one gate after theirs, which
-holds them low while the PLL is in reset (Resets and modes). ``hdr_ready``, ``coef_ready`` and ``fill_ready`` may
-be low in any cycle, and the sender must not make valid wait on ready.
+holds them low while the PLL is in reset outside ``scan_mode`` (Resets and
+modes). ``hdr_ready``, ``coef_ready`` and ``fill_ready`` may be low in any
+cycle, and the sender must not make valid wait on ready.
 
 The core clock is made by the block's own PLL. ``clk_out_north`` and
 ``clk_out_south`` carry it to the parser cluster and the memory fabric, which
@@ -493,10 +494,13 @@ its coefficients are offered no later than its header, back to back, with the
 tokens of Y0 and Y1 in at most four beats. Each further token beat ahead of
 the end of Y1 adds a cycle. The far-row requests of a macroblock are issued in
 lane order at one lane row a cycle, a row inside the window taking its cycle
-too, with no other request between them. A bidirectional macroblock with one
-reference far therefore spaces its requests two cycles apart. A far block adds
-the fabric's latency once and a cycle for each lane row. A strip that has not
-landed adds the time until it lands.
+too, with no other request between them, so a bidirectional macroblock with
+one reference far spaces its requests two cycles apart. The block keeps at
+most 16 requests outstanding, each from the cycle in which it is offered until
+the cycle after its last beat is taken. While 16 are outstanding the next
+request waits, and it is offered at most three cycles after the beat that ends
+one of them. A far block adds the fabric's latency once and a cycle for each
+lane row. A strip that has not landed adds the time until it lands.
 
 Register ring
 -------------
@@ -784,15 +788,15 @@ Resets and modes
 
 The core domain leaves reset on the third core clock edge after ``rst_n`` is
 high, the PLL is out of reset and lock is high, and the readies rise on the
-fourth. Every ready and valid output of the core domain is low while it is in reset, so
-no port accepts a transfer while the logic behind it is in reset. The outputs
-are low from power-up and go low at once when the PLL is put in reset, which
-stops the core clock, so no transfer completes on the first edge after the
-clock returns. When ``rst_n`` falls or lock is lost with the clock running, the
-outputs go low on the next core clock edge. A transfer on that edge still
-completes at the port. A fetch request or fill beat taken there is counted
-among the owed beats, a header or coefficient beat is dropped, and a
-reconstructed beat is delivered.
+fourth. Every ready and valid output of the core domain is low while it is in
+reset, so no port accepts a transfer while the logic behind it is in reset.
+The outputs are low from power-up and go low at once when ``ring_rst_n`` or
+``PLL_CONTROL`` puts the PLL in reset, which stops the core clock, so no
+transfer completes on the first edge after the clock returns. When ``rst_n``
+falls or lock is lost with the clock running, the outputs go low on the next
+core clock edge. A transfer on that edge still completes at the port. A fetch
+request or fill beat taken there is counted among the owed beats, a header or
+coefficient beat is dropped, and a reconstructed beat is delivered.
 
 The PLL reset pin is asserted by ``ring_rst_n`` low, by ``PLL_CONTROL`` and by
 ``scan_mode``. ``scan_mode`` selects ``scan_clk`` for the core and ring
@@ -800,7 +804,10 @@ clocks. It may change only while ``rst_n`` and ``ring_rst_n`` are both low and
 ``scan_clk`` and ``ring_clk`` are low, because the clock selects are plain
 multiplexers. The PLL is then in reset and its output is stopped. While
 ``scan_mode`` is high, ``ring_clk`` may run or stop and has no effect. In
-``scan_mode`` the PLL's configuration pins hold their reset value.
+``scan_mode`` the PLL's configuration pins hold their reset value. In
+``scan_mode`` the five handshake outputs show their registers, so from the
+rise of ``scan_mode`` until the first ``scan_clk`` edge they hold the values at
+which the clock stopped.
 
 In ``scan_mode``, ``scan_en`` high shifts the scan chains. Every register on a
 chain then loads its scan input whatever its synchronous reset, so the outputs

@@ -687,15 +687,18 @@ plane, and each half in field motion, is tested as a block of its own.
 
 A far block is fetched a row at a time, in the order the lanes take the rows,
 so a reference whose planes are all far takes 25 requests in frame motion and
-34 in field motion.
-The requests follow the strip requests that the same and earlier macroblocks
-need. They are issued in lane order at one lane row a cycle, a row inside the
-window taking its cycle too, with no other request between them, so a
-bidirectional macroblock with one reference far spaces its requests two cycles
-apart. The beats stream through the alignment stage into
-the lanes, and prediction waits for the fabric's round trip and then one row a
-cycle. With a fabric latency of 200 cycles a far block costs about 230 cycles,
-so the worst row's margin covers about ten far blocks.
+34 in field motion. The requests follow the strip requests that the same and
+earlier macroblocks need. They are issued in lane order at one lane row a
+cycle, a row inside the window taking its cycle too, with no other request
+between them, so a bidirectional macroblock with one reference far spaces its
+requests two cycles apart. The block keeps at most 16 requests outstanding,
+each from the cycle in which it is offered until the cycle after its last beat
+is taken. While 16 are outstanding the next request waits, and it is offered
+at most three cycles after the beat that ends one of them. The beats stream
+through the alignment stage into the lanes, and prediction waits for the
+fabric's round trip and then one row a cycle. With a fabric latency of 200
+cycles a far block costs about 230 cycles, so the worst row's margin covers
+about ten far blocks.
 
 Floorplan
 ---------

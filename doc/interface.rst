@@ -495,12 +495,13 @@ tokens of Y0 and Y1 in at most four beats. Each further token beat ahead of
 the end of Y1 adds a cycle. The far-row requests of a macroblock are issued in
 lane order at one lane row a cycle, a row inside the window taking its cycle
 too, with no other request between them, so a bidirectional macroblock with
-one reference far spaces its requests two cycles apart. The block keeps at
-most 16 requests outstanding, each from the cycle in which it is offered until
-the cycle after its last beat is taken. While 16 are outstanding the next
-request waits, and it is offered at most three cycles after the beat that ends
-one of them. A far block adds the fabric's latency once and a cycle for each
-lane row. A strip that has not landed adds the time until it lands.
+one reference far spaces its requests two cycles apart. The block keeps at most
+16 requests open, each from the cycle in which it is offered through the first
+cycle with ``fill_ready`` high after the cycle in which its last beat is taken.
+A request is offered only in a cycle that follows one with fewer than 16 open,
+and a request held by this limit is offered in the cycle after the first such
+cycle. A far block adds the fabric's latency once and a cycle for each lane
+row. A strip that has not landed adds the time until it lands.
 
 Register ring
 -------------

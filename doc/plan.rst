@@ -691,10 +691,11 @@ so a reference whose planes are all far takes 25 requests in frame motion and
 earlier macroblocks need. They are issued in lane order at one lane row a
 cycle, a row inside the window taking its cycle too, with no other request
 between them, so a bidirectional macroblock with one reference far spaces its
-requests two cycles apart. The block keeps at most 16 requests outstanding,
-each from the cycle in which it is offered until the cycle after its last beat
-is taken. While 16 are outstanding the next request waits, and it is offered
-at most three cycles after the beat that ends one of them. The beats stream
+requests two cycles apart. The block keeps at most 16 requests open, each from
+the cycle in which it is offered through the first cycle with ``fill_ready``
+high after the cycle in which its last beat is taken. A request is offered only
+in a cycle that follows one with fewer than 16 open, and a request held by this
+limit is offered in the cycle after the first such cycle. The beats stream
 through the alignment stage into the lanes, and prediction waits for the
 fabric's round trip and then one row a cycle. With a fabric latency of 200
 cycles a far block costs about 230 cycles, so the worst row's margin covers

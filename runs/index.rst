@@ -434,6 +434,16 @@ command's are marked (sign-off).
      - not run
      - not run
      - not run
+   * - 041 the limit of 16 fetch requests
+     - 896fd4c
+     - documents alone; early run on the synthesized netlist still open on
+       the tool row; CI 12 of 12
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records: run 001 first synthesis, run 002 first placement, run 003 clock-tree
 trial, run 004 first routed layout, run 005 first whole sign-off, run 006
@@ -455,4 +465,5 @@ sign-off with it and the flag's faults, run 033 its rebuild on a new
 machine, run 034 the layouts at 0.800 ns, run 035 release 4.0's sign-off,
 run 036 release 4.0, run 037 the keep-out check and the layouts of the
 repaired RTL, run 038 release 4.1's sign-off, run 039 release 4.1, run 040 the
-specification corrections of release 4.1.
+specification corrections of release 4.1, run 041 the limit of 16 fetch
+requests.
